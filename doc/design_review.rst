@@ -1,0 +1,73 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, by engineers who had no part in it.
+Each finding below came with a failing case. A second set of cases (rows S1 to S5) came from a later reading of the
+plan and the requirements. The last column names the testbench run (``+test=NAME``) or flow run that covers the
+finding. Where that run does not pass yet, the pending lists say so.
+
+==== ======== ============================================= ================================================= ==========================
+Row  Severity Failing case                                  Fix                                               Covered by
+==== ======== ============================================= ================================================= ==========================
+1    high     Non-default registers, then ``rst_n`` alone:  The configuration is copied to the core           ``core_reset``
+              the core falls back to reset values while     continuously, and the core accepts no sample
+              the ring reads back the written ones.         before its first copy after the reset.
+2    high     Zero or single-tone reference: P grows in     Bounds on P: a discarded update and a reload of   ``bound``, and a model
+              an unexcited direction until it overflows,    P = delta I when x^H pi is negative or a          run of 10^5 updates
+              alpha can reach zero, and the gain blows up.  diagonal entry is not positive, a reload when a
+              Writing lambda 0 asks for 1/0.                diagonal entry reaches the bound, saturation of
+                                                            every entry, ``forgetting`` clamped to 0.875 or
+                                                            more, a sticky status flag.
+3    medium   First sample after ``rst_n``, or an early     Bin 0 is kept in a register. After ``rst_n``      ``calibration``,
+              ``chirp_start``: bin 0 not prefetched, so a   each profile stage clears its 256 bins before     ``core_reset``
+              late fetch or a stale word is used.           samples are accepted.
+4    medium   Calibration at chirp length 1: the prefetch   Write-back first, prefetch after it, in every     ``calibration``
+              for sample n+1 reads before the write-back    slot.
+              of sample n.
+5    high     6 lanes: eight complex products on one        Older-tap products are summed in the previous     ``workload``
+              multiplier give 16 cycles of latency.         slot, only the newest-tap product follows the     (latency figure), the
+                                                            sample.                                           6-lane simulation
+6    medium   Lane disabled at ``chirp_start`` with weight  Enables act at ``chirp_start``, the gate closes   ``lanes``
+              updates in flight: they land on cleared       only when the lane is idle, and an enable clears
+              weights after re-enable.                      the weights and drops older updates.
+7    medium   Ring reset in mid-frame: a data word could    Start marker on the ring; a cut frame is          ``ring``
+              be taken as a header.                         forwarded with no effect.
+8    high     Two profile stages between face-to-face       Back-to-back SRAM pairs with four logic bands     placement run,
+              SRAMs overfill their band.                    per column.                                       floorplan check
+9    high     Without a full-adder cell the multipliers     Three-multiply complex products, a wider RLS      first synthesis
+              overfill the RLS column and the lane strips.  region, region widths from a trial synthesis.
+10   medium   Latency counted on the channel path only:     Tap 0 goes from the port register straight into   ``workload``
+              the newest tap arrives one cycle late.        the gain distribution.                            (latency figure)
+11   medium   Cells banned by the late kit are about        Stages rich in those cells keep about 0.4 ns of   first synthesis (banned
+              0.4 ns slower, and the ECO may touch only     slack, and the updated kit's timing is recorded   cells per unit), every
+              3 % of other cells.                           from the first full pass.                         full run
+12   medium   Hops between free and gated clock branches    Every ``clk`` register sits behind a gate at the  first full pass (hold
+              fail hold at the fast corner.                 same depth; scan chains are ordered by gate with  at fast, hold buffers)
+                                                            lockup latches between gates.
+13   medium   Calibration at shift 8 with noise: rounding   Round to nearest in the leaky average, and state  ``calibration``
+              down leaves each bin about 127 LSB low.       the dead band.
+14   medium   Lane enable applied at a ``chirp_start``      The profile gate opens as soon as the new enable  ``lanes``
+              that comes with the first sample: the SRAM    reaches the core, and the first sample uses the
+              has prefetched nothing.                       bin 0 register.
+15   medium   The stage budget left out the scan flop's     Budget of 5.0 ns a stage, and the final RLS       placement run (slack),
+              clock-to-output and setup.                    formula that keeps the chain within 32 cycles.    ``workload`` (update
+                                                                                                              figure)
+S1   high     Single-tone reference: skipping the division  On reaching the bound, P is reloaded with         ``bound``
+              by lambda once a diagonal entry passes the    delta I and the weights are kept, so the engine
+              bound freezes P for good, and the canceller   keeps tracking; the run changes the coupling
+              stops tracking a later coupling change.       after the bound has acted and checks the
+                                                            residual.
+S2   high     Near-tone reference: an indefinite P with a   A negative x^H pi or a diagonal entry that is     ``bound``
+              clamp of x^H pi at zero runs away, and the    not positive discards that update's gain and
+              gain takes the wrong sign.                    reloads P = delta I.
+S3   medium   Status clear and restart are commands, but    Status is sticky on the ring side, and the core   ``errors``, ``restart``
+              the crossings copy levels: a cleared flag     clears only events that a completed handshake
+              comes back, and a short restart pulse is      delivered. A restart is a token that the core
+              lost.                                         applies once and returns.
+S4   medium   Restart or lane enable at ``chirp_start``     A restart or enable at sample n0 makes the        ``restart``, ``lanes``
+              while an update runs and while the older-tap  estimate of n0 zero, drops the lane's older
+              sums of the next sample are formed.           updates and aborts the running RLS update.
+S5   medium   The ring reports a write as done before its   Done moves to data1 and is set only when the      ``ring``
+              data has arrived, so a reset in the gap       whole frame has arrived and the write has taken
+              loses it silently.                            effect.
+==== ======== ============================================= ================================================= ==========================
