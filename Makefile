@@ -1,0 +1,123 @@
+# Rasbora-LOC build
+
+DESIGN := rasbora_loc
+LANES ?= 12
+THREADS ?= 8
+
+BUILD_ROOT ?= build
+BUILD := $(BUILD_ROOT)/$(DESIGN)
+REPORTS := $(BUILD)/reports
+LOGS := $(BUILD)/logs
+
+json = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
+RTL_FILES := $(call json," ".join(d["files"]))
+UNIT_MODULES := $(basename $(notdir $(RTL_FILES)))
+PARAMETERS := $(if $(filter-out 12,$(LANES)),LANES=$(LANES))
+SDC_FUNC := constraints/func.sdc
+SDC_SHIFT := constraints/shift.sdc
+LIB_SLOW := $(shell echo 'source flow/config.tcl; puts $$::lib_files(slow)' | tclsh)
+KIT := $(shell echo 'source flow/config.tcl; puts $$::pdk_dir' | tclsh)
+SIM_MODEL_FILES := $(KIT)/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT)/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+  $(KIT)/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+include tools/flow.mk
+
+.PHONY: all synth floorplan place equiv early picture signoff bench lanes6 clean FORCE
+all: place
+
+# Stamps
+# A stamp holds the sha256 of a stage's inputs and settings and is rewritten only when that sum changes, so a stage
+# is redone when its inputs change in content, not in date.
+define stamp
+	mkdir -p $(@D)
+	{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(BUILD)/.folder:
+	mkdir -p "$$(readlink -m $(BUILD))"
+	touch $@
+
+# Synthesis
+$(BUILD)/synth.sum: FORCE | $(BUILD)/.folder
+	@$(call stamp,$(RTL_FILES) tools/synth.tcl tools/flow.mk flow/config.tcl $(SDC_FUNC),$(PARAMETERS))
+
+$(BUILD)/synth.v: $(BUILD)/synth.sum
+	$(synthesize)
+	python3 flow/count_cells.py $(REPORTS)/synth/hierarchy.v $(DESIGN) $(LIB_SLOW) > $(REPORTS)/synth/units.rpt
+	cat $(REPORTS)/synth/units.rpt
+
+synth: $(BUILD)/synth.v
+
+# Floorplan, scan swap and power grid
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
+
+$(BUILD)/floorplan.sum: $(BUILD)/synth.v FORCE
+	@$(call stamp,$< $(FLOORPLAN_SCRIPTS) flow/stage.tcl flow/config.tcl $(SDC_FUNC) tools/flow.mk,$(THREADS))
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum
+	$(call layout_stage,floorplan,$(FLOORPLAN_SCRIPTS),$(BUILD)/synth.v)
+
+floorplan: $(BUILD)/floorplan.odb
+
+# Placement and scan stitch
+PLACE_SCRIPTS := flow/place.tcl flow/report_place.tcl
+
+$(BUILD)/place.sum: $(BUILD)/floorplan.odb FORCE
+	@$(call stamp,$< $(PLACE_SCRIPTS) flow/scan_stitch.tcl flow/stage.tcl flow/config.tcl $(SDC_FUNC) tools/flow.mk,$(THREADS))
+
+$(BUILD)/place.odb: $(BUILD)/place.sum
+	$(call layout_stage,place,$(PLACE_SCRIPTS),$(BUILD)/floorplan.odb)
+
+place: $(BUILD)/place.odb
+
+# Equivalence
+$(BUILD)/equiv.sum: $(BUILD)/synth.v FORCE
+	@$(call stamp,$< $(RTL_FILES) tools/equiv.yaml tools/drop_port.py tools/flow.mk,$(PARAMETERS))
+
+$(BUILD)/equiv.pass: $(BUILD)/equiv.sum
+	$(equivalence)
+	touch $@
+
+equiv: $(BUILD)/equiv.pass
+
+# Early sign-off on the placed layout, or on the netlist before there is one
+EARLY_INPUT = $(firstword $(wildcard $(BUILD)/place.def) $(BUILD)/synth.v)
+
+early: $(BUILD)/synth.v
+	signoff run signoff/$(DESIGN).toml --early $(EARLY_INPUT)
+
+# Layout picture
+PICTURE_DEF = $(lastword $(wildcard $(BUILD)/floorplan.def $(BUILD)/place.def $(BUILD)/final.def))
+
+picture:
+	mkdir -p $(REPORTS)/picture
+	DEF_FILE=$(PICTURE_DEF) IMAGE_FILE=$(REPORTS)/picture/$(DESIGN).png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+signoff:
+	signoff run signoff/$(DESIGN).toml
+
+# Testbench, one simulation for each run of the sign-off bench
+BENCH_TOP := $(call json,d["bench"]["top"])
+BENCH_FILES := $(call json," ".join(d["bench"]["files"]))
+BENCH_RUNS := $(call json," ".join(run.replace(" "$(comma) "$(comma)") for run in d["bench"]["plusargs"]))
+
+bench:
+	status=0; $(foreach run,$(BENCH_RUNS),$(call simulate,$(BENCH_TOP),$(RTL_FILES) $(BENCH_FILES),\
+	  $(subst $(comma),$(space),$(run)) +period_ns=6.25,$(BUILD)/bench/$(subst =,_,$(subst +,,$(run))).log) || status=1;) \
+	  exit $$status
+
+# Six-lane build, simulated with its own wrapper bench
+LANES6_TOP ?= lanes6_tb
+
+lanes6:
+	$(call simulate,$(LANES6_TOP),$(RTL_FILES) $(wildcard tests/lanes6/*.sv),,$(BUILD)/lanes6/lanes6.log)
+
+clean:
+	rm -rf "$$(readlink -m $(BUILD))"

@@ -1,0 +1,83 @@
+# Rasbora-LOC scan shift mode
+
+# Core clock
+create_clock -name clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 0.19 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# Ring clock
+create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+set_clock_uncertainty -setup 0.19 [get_clocks ring_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks ring_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Scan shift
+# Every flip-flop takes its scan input and every clock gate is held open.
+set_case_analysis 1 [get_ports scan_en]
+# The reset synchronizers are bypassed, so the tester drives every reset from the pins.
+set_case_analysis 1 [get_ports scan_mode]
+
+# Neighbours on the master chip
+set_load 0.020 [all_outputs]
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# Scan chains
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+    scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+    scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_input_delay {*}$core -max 10.0 $core_scan_in
+set_input_delay {*}$core -min 0.0 $core_scan_in
+set_output_delay {*}$core -max 10.0 $core_scan_out
+set_output_delay {*}$core -min 0.0 $core_scan_out
+set_input_delay {*}$ring -max 10.0 [get_ports {scan_in[16]}]
+set_input_delay {*}$ring -min 0.0 [get_ports {scan_in[16]}]
+set_output_delay {*}$ring -max 10.0 [get_ports {scan_out[16]}]
+set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[16]}]
+
+# Functional ports
+# They keep their functional budgets, so the same output registers meet both modes.
+set west_inputs [get_ports {rx_* ref_* chirp_*}]
+set_input_delay {*}$core -max 2.5 $west_inputs
+set_input_delay {*}$core -min 0.0 $west_inputs
+set_output_delay {*}$core -max 2.8 [get_ports out_*]
+set_output_delay {*}$core -min 0.0 [get_ports out_*]
+set_input_delay {*}$core -max 3.1 [get_ports bus_in_*]
+set_input_delay {*}$core -min 0.0 [get_ports bus_in_*]
+set_output_delay {*}$core -max 3.1 [get_ports bus_out_*]
+set_output_delay {*}$core -min 0.0 [get_ports bus_out_*]
+set_input_delay {*}$ring -max 16.0 [get_ports ring_in_*]
+set_input_delay {*}$ring -min 0.0 [get_ports ring_in_*]
+set_output_delay {*}$ring -max 16.0 [get_ports ring_out_*]
+set_output_delay {*}$ring -min 0.0 [get_ports ring_out_*]
+
+# Asynchronous resets
+# With the synchronizers bypassed each reset pin reaches every flip-flop of its domain directly. Half the shift period
+# bounds that tree, and hold has no meaning against an asynchronous edge.
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+# Same for the ring reset.
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports ring_rst_n]
+
+# Crossings between clk and ring_clk
+# The clocks stay unrelated during shift, and no chain crosses between them. The handshake paths keep the bound of
+# functional mode.
+set_max_delay 6.25 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 6.25 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# Hold between unrelated clocks has no fixed phase to check against.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
