@@ -1,0 +1,50 @@
+# Tool command lines: gatesyn (synthesis), laypnr (layout), poppy (simulation), eqcheck (equivalence)
+
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+# Synthesis
+define synthesize
+	rm -rf $(BUILD)/synth_stages
+	mkdir -p $(REPORTS)/synth $(LOGS)
+	DESIGN=$(DESIGN) BUILD_DIR=$(BUILD) REPORT_DIR=$(REPORTS)/synth STAGES_DIR=$(BUILD)/synth_stages \
+	  RTL_FILES="$(RTL_FILES)" UNIT_MODULES="$(UNIT_MODULES)" PARAMETERS="$(PARAMETERS)" SDC_FILE=$(SDC_FUNC) \
+	  THREADS=$(THREADS) $(SYNTH_TOOL) --run-record $(REPORTS)/synth/run.json tools/synth.tcl \
+	  > $(LOGS)/synth.log 2>&1 || { tail -n 30 $(LOGS)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(LOGS)/synth.log | tail -n 1
+endef
+
+# Layout stage: $(1) stage, $(2) its scripts, $(3) input netlist or database
+define layout_stage
+	mkdir -p $(REPORTS)/$(1) $(LOGS)
+	DESIGN=$(DESIGN) PROJECT_DIR=$(CURDIR) BUILD_DIR=$(abspath $(BUILD)) STAGE=$(1) \
+	  $(if $(filter %.v,$(3)),INPUT_NETLIST,INPUT_DB)=$(3) OUTPUT=$(BUILD)/$(1) REPORT_DIR=$(REPORTS)/$(1) \
+	  STAGE_SCRIPTS="$(2)" SDC_FILE=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) SDC_SCAN_FREE=1 THREADS=$(THREADS) \
+	  $(LAYOUT_TOOL) -exit -threads $(THREADS) flow/stage.tcl \
+	  > $(LOGS)/$(1).log 2>&1 || { tail -n 30 $(LOGS)/$(1).log; exit 1; }
+endef
+
+# Equivalence of the synthesized netlist and the RTL
+# The checker refuses paths through links and inputs in its own folder, so it runs in the resolved build folder
+# with its inputs one level down. Scan outputs are tied low in the RTL and rewired by the layout, so both sides lose
+# them, and scan_en is held low.
+EQUIV_DIR = $(shell readlink -m $(BUILD))/equiv
+define equivalence
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in $(LOGS)
+	$(SYNTH_TOOL) ref --top $(DESIGN) $(addprefix --lib ,$(LIB_SLOW)) --remove-port scan_out \
+	  $(addprefix -G ,$(PARAMETERS)) -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/findings.txt $(RTL_FILES) \
+	  > $(LOGS)/equiv_ref.log 2>&1 || { tail -n 30 $(LOGS)/equiv_ref.log; exit 1; }
+	python3 tools/drop_port.py scan_out $(BUILD)/synth.v $(EQUIV_DIR)/in/synth.v
+	cp -r $(BUILD)/synth_stages $(EQUIV_DIR)/in/stages
+	sed -e 's|@DESIGN@|$(DESIGN)|g' -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(LIB_SLOW))|' \
+	  -e 's|@THREADS@|$(THREADS)|' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > $(abspath $(LOGS))/equiv.log 2>&1; \
+	  status=$$?; tail -n 5 $(abspath $(LOGS))/equiv.log; exit $$status
+endef
+
+# Simulation: $(1) top, $(2) sources, $(3) plusargs, $(4) log; passes on a last line of BENCH PASS
+simulate = mkdir -p $(dir $(4)) && { $(SIM_TOOL) sim $(addprefix -v ,$(SIM_MODEL_FILES)) $(2) --top $(1) --seed 1 \
+  $(3) > $(4) 2>&1; status=$$?; echo "$(4):"; tail -n 2 $(4); [ $$status -eq 0 ] && tail -n 1 $(4) | grep -q "BENCH PASS"; }
