@@ -17,7 +17,7 @@ SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 LIB_SLOW := $(shell echo 'source flow/config.tcl; puts $$::lib_files(slow)' | tclsh)
 KIT := $(shell echo 'source flow/config.tcl; puts $$::pdk_dir' | tclsh)
-SIM_MODEL_FILES := $(KIT)/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+SIM_MODEL_FILES := $(KIT)/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(KIT)/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
   $(KIT)/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
