@@ -1,0 +1,206 @@
+// Gain distribution: carries reference taps, RLS gains and the learn rate to the lanes in two register stages,
+// one operand per cycle. A sequencer steps through the lane slot after each accepted sample and sends an operation
+// code along with the operands, so all lanes run the same schedule without counters of their own. Gains are kept in
+// two banks chosen by bit 1 of the sample index of their update, because the lanes apply the gain of update n in
+// the slot of sample n+3, when the gain of update n+2 may already have arrived.
+
+module gain_distribution #(
+  parameter int LANES = 12
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         sample_accept,
+  input  logic [31:0]  ref_data,
+  input  logic [127:0] taps,
+  input  logic         sample_valid,
+  input  logic [1:0]   sample_index,
+  input  logic [15:0]  sample_mu,
+  input  logic         gain_valid,
+  input  logic [143:0] gain,
+  output logic [2:0]   north_op_kind,
+  output logic [1:0]   north_op_index,
+  output logic         north_op_channel,
+  output logic [31:0]  north_tap,
+  output logic [35:0]  north_coef,
+  output logic [2:0]   south_op_kind,
+  output logic [1:0]   south_op_index,
+  output logic         south_op_channel,
+  output logic [31:0]  south_tap,
+  output logic [35:0]  south_coef
+);
+
+  localparam int CHANNELS_PER_LANE = 12 / LANES;
+  localparam int DELTA_STEP = CHANNELS_PER_LANE;
+  localparam int RATE_STEP = 5;
+  localparam int OLDER_STEP = (CHANNELS_PER_LANE == 1) ? 8 : 12;
+  localparam int LAST_STEP = OLDER_STEP + 3 * CHANNELS_PER_LANE - 1;
+
+  localparam logic [2:0] OP_NONE = 3'd0;
+  localparam logic [2:0] OP_NEWEST = 3'd1;
+  localparam logic [2:0] OP_DELTA = 3'd2;
+  localparam logic [2:0] OP_RATE = 3'd3;
+  localparam logic [2:0] OP_OLDER = 3'd4;
+
+  // gain banks
+  logic         bank_tag_q;
+  logic [143:0] bank_q [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_tag_q <= 1'b0;
+      bank_q[0] <= '0;
+      bank_q[1] <= '0;
+    end else begin
+      if (gain_valid) begin
+        bank_q[bank_tag_q] <= gain;
+      end
+      if (sample_valid && sample_even) begin
+        bank_tag_q <= sample_index[1];
+      end
+    end
+  end
+
+  // slot sequencer
+  logic       running_q;
+  logic [4:0] step_q;
+  logic [4:0] step;
+  logic       active;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running_q <= 1'b0;
+      step_q <= 5'd0;
+    end else if (sample_accept) begin
+      running_q <= 1'b1;
+      step_q <= 5'd1;
+    end else if (running_q) begin
+      running_q <= step_q != 5'(LAST_STEP);
+      step_q <= step_q + 5'd1;
+    end
+  end
+
+  assign step = sample_accept ? 5'd0 : step_q;
+  assign active = sample_accept | running_q;
+
+  // operation of this step
+  logic [2:0]  kind;
+  logic [1:0]  index;
+  logic        channel;
+  logic [31:0] tap;
+  logic [35:0] coef;
+  logic        bank;
+  int          offset;
+
+  logic sample_even;
+
+  assign sample_even = !sample_index[0];
+  assign bank = !sample_index[1];
+
+  always_comb begin
+    kind = OP_NONE;
+    index = 2'd0;
+    channel = 1'b0;
+    tap = ref_data;
+    coef = {20'd0, sample_mu};
+    offset = 0;
+    if (!active) begin
+      kind = OP_NONE;
+    end else if (int'(step) < CHANNELS_PER_LANE) begin
+      kind = OP_NEWEST;
+      channel = step[0] & (CHANNELS_PER_LANE > 1);
+      tap = (step == 5'd0) ? ref_data : taps[31:0];
+    end else if (!sample_even && int'(step) < DELTA_STEP + 4 * CHANNELS_PER_LANE) begin
+      offset = int'(step) - DELTA_STEP;
+      kind = OP_DELTA;
+      index = 2'(offset % 4);
+      channel = offset >= 4;
+      coef = bank_q[bank][36 * (offset % 4) +: 36];
+    end else if (sample_even && int'(step) >= RATE_STEP && int'(step) < RATE_STEP + CHANNELS_PER_LANE) begin
+      kind = OP_RATE;
+      channel = int'(step) > RATE_STEP;
+    end else if (int'(step) >= OLDER_STEP && int'(step) <= LAST_STEP) begin
+      offset = int'(step) - OLDER_STEP;
+      kind = OP_OLDER;
+      index = 2'(offset % 3 + 1);
+      channel = offset >= 3;
+      tap = taps[32 * (offset % 3) +: 32];
+    end
+  end
+
+  // first stage
+  logic [2:0]  kind_q;
+  logic [1:0]  index_q;
+  logic        channel_q;
+  logic [31:0] tap_q;
+  logic [35:0] coef_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kind_q <= OP_NONE;
+      index_q <= 2'd0;
+      channel_q <= 1'b0;
+      tap_q <= '0;
+      coef_q <= '0;
+    end else begin
+      kind_q <= kind;
+      index_q <= index;
+      channel_q <= channel;
+      if (kind != OP_NONE) begin
+        tap_q <= tap;
+        coef_q <= coef;
+      end
+    end
+  end
+
+  // second stage, one copy for each half of the lanes
+  logic [2:0]  north_kind_q;
+  logic [1:0]  north_index_q;
+  logic        north_channel_q;
+  logic [31:0] north_tap_q;
+  logic [35:0] north_coef_q;
+  logic [2:0]  south_kind_q;
+  logic [1:0]  south_index_q;
+  logic        south_channel_q;
+  logic [31:0] south_tap_q;
+  logic [35:0] south_coef_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      north_kind_q <= OP_NONE;
+      north_index_q <= 2'd0;
+      north_channel_q <= 1'b0;
+      north_tap_q <= '0;
+      north_coef_q <= '0;
+      south_kind_q <= OP_NONE;
+      south_index_q <= 2'd0;
+      south_channel_q <= 1'b0;
+      south_tap_q <= '0;
+      south_coef_q <= '0;
+    end else begin
+      north_kind_q <= kind_q;
+      north_index_q <= index_q;
+      north_channel_q <= channel_q;
+      south_kind_q <= kind_q;
+      south_index_q <= index_q;
+      south_channel_q <= channel_q;
+      if (kind_q != OP_NONE) begin
+        north_tap_q <= tap_q;
+        north_coef_q <= coef_q;
+        south_tap_q <= tap_q;
+        south_coef_q <= coef_q;
+      end
+    end
+  end
+
+  assign north_op_kind = north_kind_q;
+  assign north_op_index = north_index_q;
+  assign north_op_channel = north_channel_q;
+  assign north_tap = north_tap_q;
+  assign north_coef = north_coef_q;
+  assign south_op_kind = south_kind_q;
+  assign south_op_index = south_index_q;
+  assign south_op_channel = south_channel_q;
+  assign south_tap = south_tap_q;
+  assign south_coef = south_coef_q;
+
+endmodule

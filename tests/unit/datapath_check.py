@@ -1,0 +1,299 @@
+#!/usr/bin/env python3
+"""Stimulus and expected outputs for the data path testbench, from the arithmetic rules of the specification.
+
+    datapath_check.py make SCENARIO STIMULUS [--seed N] [--samples N] [--lanes 12|6]
+    datapath_check.py compare STIMULUS LOG [--lanes 12|6]
+"""
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "model"))
+import rls_numerics  # noqa: E402
+
+
+def rnd(value, shift):
+    return (value + (1 << (shift - 1))) >> shift
+
+
+def sat(value, bits):
+    return min(max(value, -(1 << (bits - 1))), (1 << (bits - 1)) - 1)
+
+
+def signed16(value):
+    value &= 0xFFFF
+    return value - 0x10000 if value & 0x8000 else value
+
+
+def unpack(word):
+    return signed16(word), signed16(word >> 16)
+
+
+def pack(real, imag):
+    return ((imag & 0xFFFF) << 16) | (real & 0xFFFF)
+
+
+REGISTER_RESET = {0: 0, 1: 0xFFF, 2: 0xFF00, 3: 0x8000, 4: 256, 5: 4}
+
+
+def clamp_register(address, value, lanes):
+    if address == 1:
+        return value & ((1 << lanes) - 1)
+    if address == 2:
+        return max(value, 0xE000)
+    if address == 4:
+        return min(max(value, 1), 256)
+    if address == 5:
+        return min(max(value, 1), 8)
+    return value
+
+
+class Block:
+    """Core state of the block, advanced one accepted sample at a time."""
+
+    def __init__(self, lanes):
+        self.lanes = lanes
+        self.per_lane = 12 // lanes
+        self.registers = dict(REGISTER_RESET)
+        self.registers[1] = (1 << lanes) - 1
+        self.token_request = 0
+        self.core_reset()
+
+    def core_reset(self):
+        self.profile = [[(0, 0)] * 256 for _ in range(12)]
+        self.weights = [[(0, 0)] * 4 for _ in range(12)]
+        self.rls = rls_numerics.RlsState()
+        self.taps = [(0, 0)] * 4
+        self.index = 0
+        self.pos = 0
+        self.pending = []
+        self.enable_last = [False] * self.lanes
+        self.applied = None
+        self.applied_token = self.token_request
+        self.chirp_pending = True
+        self.cal = 0
+        self.apply()
+
+    def apply(self):
+        self.applied = dict(self.registers)
+
+    def write(self, address, value):
+        if address == 0:
+            if value & 2:
+                self.token_request ^= 1
+            self.registers[0] = value & 1
+        else:
+            self.registers[address] = clamp_register(address, value, self.lanes)
+
+    def sample(self, chirp_start, chirp_cal, rx_mask, reference, rx_words):
+        restart = False
+        if chirp_start:
+            self.apply()
+            self.cal = chirp_cal
+            if self.token_request != self.applied_token:
+                restart = True
+                self.applied_token = self.token_request
+        config = self.applied
+        length = config[4]
+        if chirp_start or self.chirp_pending:
+            self.pos = 0
+        else:
+            self.pos = (self.pos + 1) % length
+        self.chirp_pending = False
+        n = self.index
+        self.taps = [unpack(reference)] + self.taps[:3]
+
+        enable = [bool(config[1] >> lane & 1) for lane in range(self.lanes)]
+        clear = [enable[lane] and (not self.enable_last[lane] or restart) for lane in range(self.lanes)]
+        self.enable_last = enable
+        if restart:
+            self.rls.load()
+        for lane in range(self.lanes):
+            if clear[lane]:
+                for member in range(self.per_lane):
+                    channel = lane * self.per_lane + member
+                    self.weights[channel] = [(0, 0)] * 4
+                    for update in self.pending:
+                        update["scaled"][channel] = (0, 0)
+
+        # weight changes of updates n-4 and older
+        while self.pending and self.pending[0]["index"] <= n - 4:
+            update = self.pending.pop(0)
+            for channel in range(12):
+                mer, mei = update["scaled"][channel]
+                for tap in range(4):
+                    kr, ki = update["gain"][tap]
+                    delta_real = kr * mer + ki * mei
+                    delta_imag = ki * mer - kr * mei
+                    wr, wi = self.weights[channel][tap]
+                    self.weights[channel][tap] = (sat(wr + rnd(delta_real, 11), 24), sat(wi + rnd(delta_imag, 11), 24))
+
+        outputs = {}
+        errors = [(0, 0)] * 12
+        saturated = False
+        for channel in range(12):
+            lane = channel // self.per_lane
+            if not enable[lane] or not (rx_mask >> channel & 1):
+                continue
+            d = unpack(rx_words[channel])
+            p = self.profile[channel][self.pos]
+            corrected = tuple(sat(d[part] - p[part], 16) for part in range(2))
+            if self.cal:
+                self.profile[channel][self.pos] = tuple(
+                    p[part] + rnd(d[part] - p[part], config[5]) for part in range(2))
+            acc_real = 0
+            acc_imag = 0
+            for tap in range(4):
+                wr, wi = self.weights[channel][tap]
+                xr, xi = self.taps[tap]
+                acc_real += wr * xr + wi * xi
+                acc_imag += wr * xi - wi * xr
+            estimate = (rnd(acc_real, 20), rnd(acc_imag, 20))
+            error = tuple(sat(corrected[part] - estimate[part], 16) for part in range(2))
+            saturated |= any(corrected[part] - estimate[part] != error[part] for part in range(2))
+            errors[channel] = error
+            outputs[channel] = rx_words[channel] if config[0] else pack(*error)
+
+        if n % 2 == 0:
+            gain, _ = rls_numerics.update(self.rls, self.taps, config[2])
+            if gain is None:
+                gain = [(0, 0)] * 4
+            mu = config[3]
+            scaled = [(rnd(mu * errors[channel][0], 16), rnd(mu * errors[channel][1], 16)) for channel in range(12)]
+            self.pending.append({"index": n, "gain": gain, "scaled": scaled})
+        self.index += 1
+        return outputs, saturated
+
+
+def make(scenario, path, seed, samples, lanes):
+    rng = random.Random(seed)
+    lines = []
+    spacing = 16 * (12 // lanes)
+    coupling = [[(rng.randint(-6000, 6000), rng.randint(-6000, 6000)) for _ in range(4)] for _ in range(12)]
+    offsets = [(rng.randint(-3000, 3000), rng.randint(-3000, 3000)) for _ in range(12)]
+    history = [(0, 0)] * 4
+    length = 256
+    mask = 0xFFF
+    if scenario == "basic":
+        lines.append("C 3 c000")
+        lines.append("C 2 f800")
+    elif scenario == "calibration":
+        length = 2
+        lines += ["C 4 2", "C 5 2"]
+    elif scenario == "short":
+        length = 1
+        lines += ["C 4 1", "C 5 1"]
+    elif scenario == "saturate":
+        lines += ["C 3 ffff", "C 2 e000"]
+    elif scenario == "lanes":
+        lines += ["C 1 %x" % (0x5A5 & ((1 << lanes) - 1))]
+    for n in range(samples):
+        gap = spacing + (rng.randint(0, 40) if rng.random() < 0.3 else 0)
+        start = 1 if n % 64 == 0 else 0
+        cal = 1 if scenario in ("calibration", "short") and n < samples // 2 else 0
+        if scenario == "lanes" and n == samples // 3:
+            lines.append("C 1 %x" % (0x0F3 & ((1 << lanes) - 1)))
+            start = 1
+        if scenario == "lanes" and n == 2 * samples // 3:
+            lines.append("C 0 2")
+            start = 1
+        if scenario == "basic" and n == samples // 2:
+            lines.append("C 0 1")
+            start = 1
+        if scenario == "basic" and n == samples // 2 + 20:
+            lines.append("C 0 2")
+            start = 1
+        if scenario == "lanes" and n % 37 == 5:
+            mask = 0xFFF ^ (1 << rng.randint(0, 11))
+        else:
+            mask = 0xFFF
+        amplitude = 30000 if scenario == "saturate" else 12000
+        reference = (rng.randint(-amplitude, amplitude), rng.randint(-amplitude, amplitude))
+        history = [reference] + history[:3]
+        words = []
+        for channel in range(12):
+            real = offsets[channel][0] + (n % length) * 7 + rng.randint(-200, 200)
+            imag = offsets[channel][1] - (n % length) * 5 + rng.randint(-200, 200)
+            for tap in range(4):
+                hr, hi = coupling[channel][tap]
+                real += (hr * history[tap][0] - hi * history[tap][1]) >> 15
+                imag += (hr * history[tap][1] + hi * history[tap][0]) >> 15
+            if scenario == "saturate":
+                real *= 3
+                imag *= 3
+            words.append(pack(sat(real, 16), sat(imag, 16)))
+        lines.append("S %d %d %d %03x %08x %s" % (gap, start, cal, mask, pack(*reference),
+                                                 " ".join("%08x" % word for word in words)))
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def compare(stimulus_path, log_path, lanes, latency):
+    block = Block(lanes)
+    expected = []
+    started = False
+    for line in open(stimulus_path):
+        fields = line.split()
+        if not fields:
+            continue
+        if fields[0] == "C":
+            block.write(int(fields[1], 16), int(fields[2], 16))
+            if not started:
+                block.apply()
+                block.applied_token = block.token_request
+        elif fields[0] == "R":
+            block.core_reset()
+        elif fields[0] == "S":
+            started = True
+            words = [int(word, 16) for word in fields[6:18]]
+            outputs, _ = block.sample(int(fields[2]), int(fields[3]), int(fields[4], 16), int(fields[5], 16), words)
+            expected.append(outputs)
+    inputs = []
+    seen = {}
+    for line in open(log_path):
+        fields = line.split()
+        if fields[0] == "I":
+            inputs.append(int(fields[1]))
+        elif fields[0] == "O":
+            seen[(int(fields[1]), int(fields[2]))] = int(fields[3], 16)
+    failures = 0
+    checked = 0
+    for n, outputs in enumerate(expected):
+        cycle = inputs[n] + latency
+        for channel in range(12):
+            got = seen.pop((cycle, channel), None)
+            want = outputs.get(channel)
+            if got != want:
+                failures += 1
+                if failures <= 10:
+                    print("sample %d channel %d: expected %s, got %s" % (
+                        n, channel, "none" if want is None else "%08x" % want, "none" if got is None else "%08x" % got))
+            else:
+                checked += want is not None
+    for (cycle, channel), word in list(seen.items())[:5]:
+        print("unexpected output at cycle %d channel %d: %08x" % (cycle, channel, word))
+    failures += len(seen)
+    print("%d samples, %d words checked, %d mismatches" % (len(expected), checked, failures))
+    return failures == 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("action", choices=["make", "compare"])
+    parser.add_argument("arguments", nargs="+")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--samples", type=int, default=300)
+    parser.add_argument("--lanes", type=int, default=12)
+    parser.add_argument("--latency", type=int, default=None)
+    options = parser.parse_args()
+    if options.action == "make":
+        make(options.arguments[0], options.arguments[1], options.seed, options.samples, options.lanes)
+        return 0
+    latency = options.latency if options.latency is not None else (10 if options.lanes == 12 else 11)
+    return 0 if compare(options.arguments[0], options.arguments[1], options.lanes, latency) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
