@@ -809,6 +809,13 @@ module rls_engine (
   end
 
   logic bound_hit;
+  logic positive_lost;
+  logic negative_s;
+  logic discard;
+  logic clipped;
+  logic clipped_now;
+
+  assign discard = positive_lost || negative_s;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -895,13 +902,6 @@ module rls_engine (
   end
 
   // bound rules and events
-  logic positive_lost;
-  logic negative_s;
-  logic discard;
-  logic clipped;
-  logic clipped_now;
-
-  assign discard = positive_lost || negative_s;
 
   logic not_positive;
 
