@@ -1,0 +1,178 @@
+// Ring-side registers, the configuration snapshot and the status return.
+// Writes come from the ring slave as one-cycle strobes and take effect at once,
+// with the clamps of the register table. The restart request is kept as a
+// pending bit, and the snapshot carries the core's returned token flipped by
+// it, so the core sees a changed token only while software asks for a restart.
+
+module register_file #(
+  parameter int LANES = 12
+) (
+  input  logic        ring_clk,
+  input  logic        ring_rst_n,
+  input  logic [3:0]  address,
+  input  logic        write,
+  input  logic [15:0] write_data,
+  output logic [15:0] read_data,
+  output logic        read_error,
+  output logic        write_error,
+  output logic [58:0] snapshot,
+  output logic        snapshot_valid,
+  input  logic [4:0]  event_delivered,
+  input  logic        applied_token,
+  input  logic [5:0]  update_cycles,
+  input  logic        status_valid
+);
+
+  localparam logic [3:0]  ADDRESS_CONTROL       = 4'd0;
+  localparam logic [3:0]  ADDRESS_LANE_ENABLE   = 4'd1;
+  localparam logic [3:0]  ADDRESS_FORGETTING    = 4'd2;
+  localparam logic [3:0]  ADDRESS_LEARN_RATE    = 4'd3;
+  localparam logic [3:0]  ADDRESS_CHIRP_LENGTH  = 4'd4;
+  localparam logic [3:0]  ADDRESS_PROFILE_SHIFT = 4'd5;
+  localparam logic [3:0]  ADDRESS_STATUS        = 4'd6;
+  localparam logic [3:0]  ADDRESS_ID            = 4'd7;
+  localparam logic [3:0]  ADDRESS_UPDATE_CYCLES = 4'd8;
+  localparam logic [15:0] BLOCK_ID              = 16'h4C01;
+  localparam logic [15:0] FORGETTING_MIN        = 16'hE000;
+
+  logic             bypass_q;
+  logic             restart_pending_q;
+  logic [LANES-1:0] lane_enable_q;
+  logic [15:0]      forgetting_q;
+  logic [15:0]      learn_rate_q;
+  logic [8:0]       chirp_length_q;
+  logic [3:0]       profile_shift_q;
+  logic [4:0]       status_q;
+  logic             token_seen_q;
+  logic             status_seen_q;
+  logic             token_changed;
+  logic             restart_request;
+  logic [11:0]      lane_enable_field;
+
+  // Write strobes
+  logic write_control;
+  logic write_lane_enable;
+  logic write_forgetting;
+  logic write_learn_rate;
+  logic write_chirp_length;
+  logic write_profile_shift;
+  logic write_status;
+
+  assign write_control       = write && (address == ADDRESS_CONTROL);
+  assign write_lane_enable   = write && (address == ADDRESS_LANE_ENABLE);
+  assign write_forgetting    = write && (address == ADDRESS_FORGETTING);
+  assign write_learn_rate    = write && (address == ADDRESS_LEARN_RATE);
+  assign write_chirp_length  = write && (address == ADDRESS_CHIRP_LENGTH);
+  assign write_profile_shift = write && (address == ADDRESS_PROFILE_SHIFT);
+  assign write_status        = write && (address == ADDRESS_STATUS);
+
+  // Plain registers with clamps
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      bypass_q        <= 1'b0;
+      lane_enable_q   <= '1;
+      forgetting_q    <= 16'hFF00;
+      learn_rate_q    <= 16'h8000;
+      chirp_length_q  <= 9'd256;
+      profile_shift_q <= 4'd4;
+    end else begin
+      if (write_control) begin
+        bypass_q <= write_data[0];
+      end
+      if (write_lane_enable) begin
+        lane_enable_q <= write_data[LANES-1:0];
+      end
+      if (write_forgetting) begin
+        forgetting_q <= (write_data < FORGETTING_MIN) ? FORGETTING_MIN : write_data;
+      end
+      if (write_learn_rate) begin
+        learn_rate_q <= write_data;
+      end
+      if (write_chirp_length) begin
+        if (write_data == 16'd0) begin
+          chirp_length_q <= 9'd1;
+        end else if (write_data > 16'd256) begin
+          chirp_length_q <= 9'd256;
+        end else begin
+          chirp_length_q <= write_data[8:0];
+        end
+      end
+      if (write_profile_shift) begin
+        if (write_data == 16'd0) begin
+          profile_shift_q <= 4'd1;
+        end else if (write_data > 16'd8) begin
+          profile_shift_q <= 4'd8;
+        end else begin
+          profile_shift_q <= write_data[3:0];
+        end
+      end
+    end
+  end
+
+  // Status, write one to clear
+  // An event delivered in the cycle of a clearing write sets its bit again.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      status_q <= '0;
+    end else if (write_status) begin
+      status_q <= (status_q & ~write_data[4:0]) | event_delivered;
+    end else begin
+      status_q <= status_q | event_delivered;
+    end
+  end
+
+  // Restart request
+  // The returned token is compared only after a first status copy, because the
+  // copy that follows a ring reset replaces the reset value of applied_token.
+  assign token_changed   = status_seen_q && (applied_token != token_seen_q);
+  assign restart_request = write_control && write_data[1] && !restart_pending_q;
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      restart_pending_q <= 1'b0;
+      token_seen_q      <= 1'b0;
+      status_seen_q     <= 1'b0;
+    end else begin
+      restart_pending_q <= (restart_pending_q && !token_changed) || restart_request;
+      token_seen_q      <= applied_token;
+      status_seen_q     <= status_valid;
+    end
+  end
+
+  // Read port
+  always_comb begin
+    read_data  = 16'h0000;
+    read_error = 1'b0;
+    unique case (address)
+      ADDRESS_CONTROL:       read_data = {14'd0, restart_pending_q, bypass_q};
+      ADDRESS_LANE_ENABLE:   read_data[LANES-1:0] = lane_enable_q;
+      ADDRESS_FORGETTING:    read_data = forgetting_q;
+      ADDRESS_LEARN_RATE:    read_data = learn_rate_q;
+      ADDRESS_CHIRP_LENGTH:  read_data = {7'd0, chirp_length_q};
+      ADDRESS_PROFILE_SHIFT: read_data = {12'd0, profile_shift_q};
+      ADDRESS_STATUS:        read_data = {11'd0, status_q};
+      ADDRESS_ID:            read_data = BLOCK_ID;
+      ADDRESS_UPDATE_CYCLES: read_data = {10'd0, update_cycles};
+      default:               read_error = 1'b1;
+    endcase
+  end
+
+  assign write_error = read_error || (address == ADDRESS_ID) || (address == ADDRESS_UPDATE_CYCLES);
+
+  // Snapshot for the core
+  always_comb begin
+    lane_enable_field            = '0;
+    lane_enable_field[LANES-1:0] = lane_enable_q;
+  end
+
+  assign snapshot = {profile_shift_q,
+                     chirp_length_q,
+                     learn_rate_q,
+                     forgetting_q,
+                     lane_enable_field,
+                     applied_token ^ restart_pending_q,
+                     bypass_q};
+
+  assign snapshot_valid = status_valid;
+
+endmodule
