@@ -1004,8 +1004,10 @@ module rls_engine (
   end
 
   // gain output
-  always_ff @(posedge clk) begin
-    if (count == 5'd23 && !restart) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain <= '0;
+    end else if (count == 5'd23 && !restart) begin
       for (int i = 0; i < 3; i++) begin
         gain[36*i +: 18] <= discard ? 18'sd0 : clamp18(48'(k_re[i]));
         gain[36*i+18 +: 18] <= discard ? 18'sd0 : clamp18(48'(k_im[i]));
