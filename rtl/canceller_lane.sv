@@ -1,31 +1,32 @@
 // Canceller lane: estimates the coupling of its channels from four reference taps, subtracts it and adapts the
-// weights with the shared RLS gain. One complex multiplier in the three-multiply form serves every product of the
-// slot, driven by the operation codes from the gain distribution: the newest-tap product right after the sample,
-// the weight changes of update n-3 in odd slots, mu times the error in even slots, and the older-tap sum of the
-// next sample last, so that it already sees the weights changed in this slot.
+// weights with the shared RLS gain. Two real multipliers form one part of a complex product per cycle, real part
+// first, driven by the operation codes from the gain distribution: the newest-tap product right after the sample,
+// then the older-tap sum of the next sample, mu times the error and the changes of weights 1 to 3 in even slots,
+// and the change of weight 0 before the older-tap sum in odd slots.
 
 module canceller_lane #(
   parameter int LANES = 12,
   localparam int CHANNELS = 12 / LANES
 ) (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  sample_valid,
-  input  logic                  sample_enable,
-  input  logic                  sample_clear,
-  input  logic                  sample_bypass,
-  input  logic                  sample_even,
-  input  logic [CHANNELS-1:0]   sample_present,
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   sample_valid,
+  input  logic                   sample_enable,
+  input  logic                   sample_clear,
+  input  logic                   sample_bypass,
+  input  logic                   sample_even,
+  input  logic [CHANNELS-1:0]    sample_present,
   input  logic [32*CHANNELS-1:0] corrected,
   input  logic [32*CHANNELS-1:0] sample_data,
-  input  logic [2:0]            op_kind,
-  input  logic [1:0]            op_index,
-  input  logic                  op_channel,
-  input  logic [31:0]           op_tap,
-  input  logic [35:0]           op_coef,
-  output logic [CHANNELS-1:0]   out_valid,
+  input  logic [2:0]             op_kind,
+  input  logic [1:0]             op_index,
+  input  logic                   op_channel,
+  input  logic                   op_part,
+  input  logic [31:0]            op_tap,
+  input  logic [35:0]            op_coef,
+  output logic [CHANNELS-1:0]    out_valid,
   output logic [32*CHANNELS-1:0] out_data,
-  output logic                  saturation
+  output logic                   saturation
 );
 
   localparam logic [2:0] OP_NONE = 3'd0;
@@ -40,21 +41,23 @@ module canceller_lane #(
     logic [2:0] kind;
     logic [1:0] index;
     logic       channel;
+    logic       part;
   } operation_t;
 
-  // per-channel state
-  logic signed [23:0] weight_real_q [CHANNELS][4];
-  logic signed [23:0] weight_imag_q [CHANNELS][4];
-  logic signed [43:0] older_real_q [CHANNELS];
-  logic signed [43:0] older_imag_q [CHANNELS];
-  logic [31:0]        scaled_error_q [CHANNELS];
-  logic [31:0]        update_error_q [CHANNELS];
-  logic [31:0]        error_q [CHANNELS];
+  // per-channel state, parts indexed 0 = I, 1 = Q
+  logic signed [23:0] weight_q [CHANNELS][4][2];
+  logic signed [43:0] older_q [CHANNELS][2];
+  logic [15:0]        scaled_error_q [CHANNELS][2];
+  logic [15:0]        update_error_q [CHANNELS][2];
+  logic [15:0]        error_q [CHANNELS][2];
   logic [31:0]        corrected_q [CHANNELS];
   logic [31:0]        data_q [CHANNELS];
   logic [CHANNELS-1:0] present_q;
   logic               enable_q;
   logic               bypass_q;
+  logic               flush;
+
+  assign flush = sample_valid & sample_clear;
 
   // sample registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -86,12 +89,12 @@ module canceller_lane #(
   logic signed [15:0] q_real;
   logic signed [15:0] q_imag;
 
-  assign issue = '{kind: op_kind, index: op_index, channel: op_channel & (CHANNELS > 1)};
-  assign issue_channel = issue.channel;
+  assign issue = '{kind: op_kind, index: op_index, channel: op_channel & (CHANNELS > 1), part: op_part};
+  assign issue_channel = issue.channel & (CHANNELS > 1);
 
   always_comb begin
-    p_real = weight_real_q[issue_channel][issue.index];
-    p_imag = weight_imag_q[issue_channel][issue.index];
+    p_real = weight_q[issue_channel][issue.index][0];
+    p_imag = weight_q[issue_channel][issue.index][1];
     q_real = op_tap[15:0];
     q_imag = op_tap[31:16];
     if (issue.kind == OP_DELTA || issue.kind == OP_RATE) begin
@@ -99,67 +102,60 @@ module canceller_lane #(
       p_imag = 24'(signed'(op_coef[35:18]));
     end
     if (issue.kind == OP_DELTA) begin
-      q_real = update_error_q[issue_channel][15:0];
-      q_imag = update_error_q[issue_channel][31:16];
+      q_real = update_error_q[issue_channel][0];
+      q_imag = update_error_q[issue_channel][1];
     end else if (issue.kind == OP_RATE) begin
-      q_real = error_q[issue_channel][15:0];
-      q_imag = error_q[issue_channel][31:16];
+      q_real = error_q[issue_channel][0];
+      q_imag = error_q[issue_channel][1];
     end
   end
 
-  // pre-adds of the three-multiply form: conj(p) q = m1 + m3 + j (m1 + m2)
+  // real part: pr qr and pi qi, imaginary part: pr qi and pi qr
   operation_t         stage_a_q;
-  logic signed [24:0] p_difference_q;
-  logic signed [23:0] p_real_q;
-  logic signed [23:0] p_imag_q;
-  logic signed [15:0] q_real_q;
-  logic signed [16:0] q_difference_q;
-  logic signed [16:0] q_sum_q;
+  logic signed [23:0] a_p_q;
+  logic signed [15:0] a_q_q;
+  logic signed [23:0] b_p_q;
+  logic signed [15:0] b_q_q;
 
   always_ff @(posedge clk) begin
     if (issue.kind != OP_NONE) begin
-      p_difference_q <= 25'(p_real) - 25'(p_imag);
-      p_real_q <= p_real;
-      p_imag_q <= p_imag;
-      q_real_q <= q_real;
-      q_difference_q <= 17'(q_imag) - 17'(q_real);
-      q_sum_q <= 17'(q_real) + 17'(q_imag);
+      a_p_q <= p_real;
+      a_q_q <= issue.part ? q_imag : q_real;
+      b_p_q <= p_imag;
+      b_q_q <= issue.part ? q_real : q_imag;
     end
   end
 
   // products
-  logic signed [40:0] product_1;
-  logic signed [40:0] product_2;
-  logic signed [40:0] product_3;
+  logic signed [39:0] product_a;
+  logic signed [39:0] product_b;
 
-  lane_multiplier #(.P_WIDTH(25), .Q_WIDTH(16)) u_multiplier_1 (
+  lane_multiplier #(.P_WIDTH(24), .Q_WIDTH(16)) u_multiplier_a (
     .clk(clk),
-    .p(p_difference_q),
-    .q(q_real_q),
-    .product(product_1)
+    .p(a_p_q),
+    .q(a_q_q),
+    .product(product_a)
   );
 
-  lane_multiplier #(.P_WIDTH(24), .Q_WIDTH(17)) u_multiplier_2 (
+  lane_multiplier #(.P_WIDTH(24), .Q_WIDTH(16)) u_multiplier_b (
     .clk(clk),
-    .p(p_real_q),
-    .q(q_difference_q),
-    .product(product_2)
+    .p(b_p_q),
+    .q(b_q_q),
+    .product(product_b)
   );
 
-  lane_multiplier #(.P_WIDTH(24), .Q_WIDTH(17)) u_multiplier_3 (
-    .clk(clk),
-    .p(p_imag_q),
-    .q(q_sum_q),
-    .product(product_3)
-  );
-
-  // operation pipeline
+  // operation pipeline, emptied by a weight clear so that no change from before it lands
   operation_t stage_b_q;
   operation_t stage_c_q;
   operation_t stage_d_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      stage_a_q <= '0;
+      stage_b_q <= '0;
+      stage_c_q <= '0;
+      stage_d_q <= '0;
+    end else if (flush) begin
       stage_a_q <= '0;
       stage_b_q <= '0;
       stage_c_q <= '0;
@@ -172,79 +168,72 @@ module canceller_lane #(
     end
   end
 
-  // Sums with a bias per operation: the rounding constant of the estimate enters with the first older tap, and the
-  // imaginary weight change is formed as the complement of (m1 + m2 - 1025), which is rnd(-(m1 + m2), 11) after
-  // the shift.
+  // Sum of one part with a bias: the rounding constant of the estimate enters with the first older tap. The
+  // imaginary part subtracts pi qr for conj(w) x, and pr qi for the weight change k conj(me).
   logic [0:0]         sum_channel;
-  logic signed [43:0] base_real;
-  logic signed [43:0] base_imag;
-  logic signed [43:0] sum_real;
-  logic signed [43:0] sum_imag;
+  logic               sum_part;
+  logic signed [43:0] base;
+  logic               negate_a;
+  logic               negate_b;
+  logic signed [43:0] term_a;
+  logic signed [43:0] term_b;
+  logic signed [43:0] sum;
 
-  assign sum_channel = stage_c_q.channel;
+  assign sum_channel = stage_c_q.channel & (CHANNELS > 1);
+  assign sum_part = stage_c_q.part;
+  assign negate_a = sum_part && stage_c_q.kind == OP_DELTA;
+  assign negate_b = sum_part && stage_c_q.kind != OP_DELTA;
+  assign term_a = 44'(product_a) ^ {44{negate_a}};
+  assign term_b = 44'(product_b) ^ {44{negate_b}};
 
   always_comb begin
-    base_real = older_real_q[sum_channel];
-    base_imag = older_imag_q[sum_channel];
+    base = older_q[sum_channel][sum_part];
     case (stage_c_q.kind)
       OP_OLDER: begin
         if (stage_c_q.index == 2'd1) begin
-          base_real = 44'sd524288;
-          base_imag = 44'sd524288;
+          base = 44'sd524288;
         end
       end
       OP_RATE: begin
-        base_real = 44'sd32768;
-        base_imag = 44'sd32768;
+        base = 44'sd32768;
       end
       OP_DELTA: begin
-        base_real = 44'sd1024;
-        base_imag = -44'sd1025;
+        base = 44'sd1024;
       end
       default: begin
       end
     endcase
-    sum_real = base_real + 44'(product_1) + 44'(product_3);
-    sum_imag = base_imag + 44'(product_1) + 44'(product_2);
+    sum = base + term_a + term_b + 44'(negate_a) + 44'(negate_b);
   end
 
-  // sum destinations
-  logic signed [23:0] estimate_real_q;
-  logic signed [23:0] estimate_imag_q;
-  logic signed [23:0] delta_real_q;
-  logic signed [23:0] delta_imag_q;
-  logic [23:0]        delta_imag;
-
-  assign delta_imag = ~sum_imag[34:11];
+  // estimate or weight change, whichever the next stage needs
+  logic signed [23:0] result_q;
 
   always_ff @(posedge clk) begin
     if (stage_c_q.kind == OP_NEWEST) begin
-      estimate_real_q <= sum_real[43:20];
-      estimate_imag_q <= sum_imag[43:20];
-    end
-    if (stage_c_q.kind == OP_DELTA) begin
-      delta_real_q <= sum_real[34:11];
-      delta_imag_q <= delta_imag;
+      result_q <= sum[43:20];
+    end else if (stage_c_q.kind == OP_DELTA) begin
+      result_q <= sum[34:11];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      if (sample_valid && sample_clear) begin
-        older_real_q[channel] <= '0;
-        older_imag_q[channel] <= '0;
-        scaled_error_q[channel] <= '0;
-        update_error_q[channel] <= '0;
-      end else begin
-        if (sample_valid && sample_even) begin
-          update_error_q[channel] <= scaled_error_q[channel];
-        end
-        if (sum_channel == channel[0:0] && stage_c_q.kind == OP_OLDER) begin
-          older_real_q[channel] <= sum_real;
-          older_imag_q[channel] <= sum_imag;
-        end
-        if (sum_channel == channel[0:0] && stage_c_q.kind == OP_RATE) begin
-          scaled_error_q[channel] <= {sum_imag[31:16], sum_real[31:16]};
+      for (int part = 0; part < 2; part++) begin
+        if (flush) begin
+          older_q[channel][part] <= '0;
+          scaled_error_q[channel][part] <= '0;
+          update_error_q[channel][part] <= '0;
+        end else begin
+          if (sample_valid && sample_even) begin
+            update_error_q[channel][part] <= scaled_error_q[channel][part];
+          end
+          if (sum_channel == channel[0:0] && sum_part == part[0] && stage_c_q.kind == OP_OLDER) begin
+            older_q[channel][part] <= sum;
+          end
+          if (sum_channel == channel[0:0] && sum_part == part[0] && stage_c_q.kind == OP_RATE) begin
+            scaled_error_q[channel][part] <= sum[31:16];
+          end
         end
       end
     end
@@ -252,74 +241,73 @@ module canceller_lane #(
 
   // error and saturation
   logic [0:0]         final_channel;
-  logic signed [24:0] error_real;
-  logic signed [24:0] error_imag;
-  logic [31:0]        error;
+  logic               final_part;
+  logic signed [24:0] error_wide;
+  logic [15:0]        error;
   logic               error_saturated;
 
-  assign final_channel = stage_d_q.channel;
+  assign final_channel = stage_d_q.channel & (CHANNELS > 1);
+  assign final_part = stage_d_q.part;
 
   always_comb begin
-    error_real = 25'(signed'(corrected_q[final_channel][15:0])) - 25'(estimate_real_q);
-    error_imag = 25'(signed'(corrected_q[final_channel][31:16])) - 25'(estimate_imag_q);
-    error[15:0] = saturate_16(error_real);
-    error[31:16] = saturate_16(error_imag);
-    error_saturated = (error_real != 25'(signed'(error[15:0]))) || (error_imag != 25'(signed'(error[31:16])));
-  end
-
-  function automatic logic [15:0] saturate_16(logic signed [24:0] value);
-    if (value > 25'sd32767) begin
-      return 16'h7fff;
-    end else if (value < -25'sd32768) begin
-      return 16'h8000;
+    error_wide = 25'(signed'(corrected_q[final_channel][16*final_part +: 16])) - 25'(result_q);
+    if (error_wide > 25'sd32767) begin
+      error = 16'h7fff;
+    end else if (error_wide < -25'sd32768) begin
+      error = 16'h8000;
+    end else begin
+      error = error_wide[15:0];
     end
-    return value[15:0];
-  endfunction
+    error_saturated = error_wide != 25'(signed'(error));
+  end
 
   always_ff @(posedge clk) begin
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      if (stage_d_q.kind == OP_NEWEST && final_channel == channel[0:0]) begin
-        error_q[channel] <= present_q[channel] ? error : 32'd0;
-      end
-    end
-  end
-
-  // weight update
-  logic signed [24:0] weight_sum_real;
-  logic signed [24:0] weight_sum_imag;
-
-  assign weight_sum_real = 25'(weight_real_q[final_channel][stage_d_q.index]) + 25'(delta_real_q);
-  assign weight_sum_imag = 25'(weight_imag_q[final_channel][stage_d_q.index]) + 25'(delta_imag_q);
-
-  always_ff @(posedge clk) begin
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-      for (int tap = 0; tap < 4; tap++) begin
-        if (sample_valid && sample_clear) begin
-          weight_real_q[channel][tap] <= '0;
-          weight_imag_q[channel][tap] <= '0;
-        end else if (stage_d_q.kind == OP_DELTA && final_channel == channel[0:0] && stage_d_q.index == tap[1:0]) begin
-          weight_real_q[channel][tap] <= saturate_24(weight_sum_real);
-          weight_imag_q[channel][tap] <= saturate_24(weight_sum_imag);
+      for (int part = 0; part < 2; part++) begin
+        if (stage_d_q.kind == OP_NEWEST && final_channel == channel[0:0] && final_part == part[0]) begin
+          error_q[channel][part] <= present_q[channel] ? error : 16'd0;
         end
       end
     end
   end
 
-  function automatic logic signed [23:0] saturate_24(logic signed [24:0] value);
-    if (value > 25'sd8388607) begin
-      return 24'sh7fffff;
-    end else if (value < -25'sd8388608) begin
-      return 24'sh800000;
+  // weight update
+  logic signed [24:0] weight_sum;
+  logic signed [23:0] weight_new;
+
+  assign weight_sum = 25'(weight_q[final_channel][stage_d_q.index][final_part]) + 25'(result_q);
+
+  always_comb begin
+    if (weight_sum > 25'sd8388607) begin
+      weight_new = 24'sh7fffff;
+    end else if (weight_sum < -25'sd8388608) begin
+      weight_new = 24'sh800000;
+    end else begin
+      weight_new = weight_sum[23:0];
     end
-    return value[23:0];
-  endfunction
+  end
+
+  always_ff @(posedge clk) begin
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      for (int tap = 0; tap < 4; tap++) begin
+        for (int part = 0; part < 2; part++) begin
+          if (flush) begin
+            weight_q[channel][tap][part] <= '0;
+          end else if (stage_d_q.kind == OP_DELTA && final_channel == channel[0:0] && stage_d_q.index == tap[1:0]
+                       && final_part == part[0]) begin
+            weight_q[channel][tap][part] <= weight_new;
+          end
+        end
+      end
+    end
+  end
 
   // outputs, both channels of a lane together
   logic [CHANNELS-1:0] out_valid_q;
   logic                saturation_q;
   logic                output_step;
 
-  assign output_step = stage_d_q.kind == OP_NEWEST && final_channel == LAST_CHANNEL;
+  assign output_step = stage_d_q.kind == OP_NEWEST && final_channel == LAST_CHANNEL && final_part;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -333,7 +321,7 @@ module canceller_lane #(
 
   always_comb begin
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      out_data[32*channel +: 32] = bypass_q ? data_q[channel] : error_q[channel];
+      out_data[32*channel +: 32] = bypass_q ? data_q[channel] : {error_q[channel][1], error_q[channel][0]};
     end
   end
 

@@ -20,26 +20,30 @@ module gain_distribution #(
   output logic [2:0]   north_op_kind,
   output logic [1:0]   north_op_index,
   output logic         north_op_channel,
+  output logic         north_op_part,
   output logic [31:0]  north_tap,
   output logic [35:0]  north_coef,
   output logic [2:0]   south_op_kind,
   output logic [1:0]   south_op_index,
   output logic         south_op_channel,
+  output logic         south_op_part,
   output logic [31:0]  south_tap,
   output logic [35:0]  south_coef
 );
 
   localparam int CHANNELS_PER_LANE = 12 / LANES;
-  localparam int DELTA_STEP = CHANNELS_PER_LANE;
-  localparam int RATE_STEP = 5;
-  localparam int OLDER_STEP = (CHANNELS_PER_LANE == 1) ? 8 : 12;
-  localparam int LAST_STEP = OLDER_STEP + 3 * CHANNELS_PER_LANE - 1;
+  localparam int NEWEST_STEPS = 2 * CHANNELS_PER_LANE;
+  localparam int LAST_STEP = 16 * CHANNELS_PER_LANE - 1;
 
   localparam logic [2:0] OP_NONE = 3'd0;
   localparam logic [2:0] OP_NEWEST = 3'd1;
   localparam logic [2:0] OP_DELTA = 3'd2;
   localparam logic [2:0] OP_RATE = 3'd3;
   localparam logic [2:0] OP_OLDER = 3'd4;
+
+  logic sample_even;
+
+  assign sample_even = !sample_index[0];
 
   // gain banks
   logic         bank_tag_q;
@@ -82,48 +86,64 @@ module gain_distribution #(
   assign step = sample_accept ? 5'd0 : step_q;
   assign active = sample_accept | running_q;
 
-  // operation of this step
+  // Operation of this step, one part of a complex product per step. Even slots run the older-tap sum, mu times
+  // the error and the changes of weights 1 to 3; odd slots the change of weight 0 and then the older-tap sum.
   logic [2:0]  kind;
   logic [1:0]  index;
   logic        channel;
+  logic        part;
   logic [31:0] tap;
   logic [35:0] coef;
   logic        bank;
   int          offset;
 
-  logic sample_even;
-
-  assign sample_even = !sample_index[0];
   assign bank = !sample_index[1];
 
   always_comb begin
     kind = OP_NONE;
     index = 2'd0;
     channel = 1'b0;
+    part = step[0];
     tap = ref_data;
     coef = {20'd0, sample_mu};
     offset = 0;
     if (!active) begin
       kind = OP_NONE;
-    end else if (int'(step) < CHANNELS_PER_LANE) begin
+    end else if (int'(step) < NEWEST_STEPS) begin
       kind = OP_NEWEST;
-      channel = step[0] & (CHANNELS_PER_LANE > 1);
+      channel = step[1] & (CHANNELS_PER_LANE > 1);
       tap = (step == 5'd0) ? ref_data : taps[31:0];
-    end else if (!sample_even && int'(step) < DELTA_STEP + 4 * CHANNELS_PER_LANE) begin
-      offset = int'(step) - DELTA_STEP;
-      kind = OP_DELTA;
-      index = 2'(offset % 4);
-      channel = offset >= 4;
-      coef = bank_q[bank][36 * (offset % 4) +: 36];
-    end else if (sample_even && int'(step) >= RATE_STEP && int'(step) < RATE_STEP + CHANNELS_PER_LANE) begin
-      kind = OP_RATE;
-      channel = int'(step) > RATE_STEP;
-    end else if (int'(step) >= OLDER_STEP && int'(step) <= LAST_STEP) begin
-      offset = int'(step) - OLDER_STEP;
-      kind = OP_OLDER;
-      index = 2'(offset % 3 + 1);
-      channel = offset >= 3;
-      tap = taps[32 * (offset % 3) +: 32];
+    end else if (sample_even) begin
+      offset = int'(step) - NEWEST_STEPS;
+      if (offset < 6 * CHANNELS_PER_LANE) begin
+        kind = OP_OLDER;
+        channel = offset >= 6;
+        index = 2'((offset % 6) / 2 + 1);
+        tap = taps[32 * ((offset % 6) / 2) +: 32];
+      end else if (offset < 8 * CHANNELS_PER_LANE) begin
+        offset = offset - 6 * CHANNELS_PER_LANE;
+        kind = OP_RATE;
+        channel = offset >= 2;
+      end else begin
+        offset = offset - 8 * CHANNELS_PER_LANE;
+        kind = OP_DELTA;
+        channel = offset >= 6;
+        index = 2'((offset % 6) / 2 + 1);
+        coef = bank_q[bank][36 * ((offset % 6) / 2 + 1) +: 36];
+      end
+    end else begin
+      offset = int'(step) - NEWEST_STEPS;
+      if (offset < 2 * CHANNELS_PER_LANE) begin
+        kind = OP_DELTA;
+        channel = offset >= 2;
+        coef = bank_q[bank][35:0];
+      end else if (offset < 8 * CHANNELS_PER_LANE) begin
+        offset = offset - 2 * CHANNELS_PER_LANE;
+        kind = OP_OLDER;
+        channel = offset >= 6;
+        index = 2'((offset % 6) / 2 + 1);
+        tap = taps[32 * ((offset % 6) / 2) +: 32];
+      end
     end
   end
 
@@ -131,6 +151,7 @@ module gain_distribution #(
   logic [2:0]  kind_q;
   logic [1:0]  index_q;
   logic        channel_q;
+  logic        part_q;
   logic [31:0] tap_q;
   logic [35:0] coef_q;
 
@@ -139,12 +160,14 @@ module gain_distribution #(
       kind_q <= OP_NONE;
       index_q <= 2'd0;
       channel_q <= 1'b0;
+      part_q <= 1'b0;
       tap_q <= '0;
       coef_q <= '0;
     end else begin
       kind_q <= kind;
       index_q <= index;
       channel_q <= channel;
+      part_q <= part;
       if (kind != OP_NONE) begin
         tap_q <= tap;
         coef_q <= coef;
@@ -156,11 +179,13 @@ module gain_distribution #(
   logic [2:0]  north_kind_q;
   logic [1:0]  north_index_q;
   logic        north_channel_q;
+  logic        north_part_q;
   logic [31:0] north_tap_q;
   logic [35:0] north_coef_q;
   logic [2:0]  south_kind_q;
   logic [1:0]  south_index_q;
   logic        south_channel_q;
+  logic        south_part_q;
   logic [31:0] south_tap_q;
   logic [35:0] south_coef_q;
 
@@ -169,20 +194,24 @@ module gain_distribution #(
       north_kind_q <= OP_NONE;
       north_index_q <= 2'd0;
       north_channel_q <= 1'b0;
+      north_part_q <= 1'b0;
       north_tap_q <= '0;
       north_coef_q <= '0;
       south_kind_q <= OP_NONE;
       south_index_q <= 2'd0;
       south_channel_q <= 1'b0;
+      south_part_q <= 1'b0;
       south_tap_q <= '0;
       south_coef_q <= '0;
     end else begin
       north_kind_q <= kind_q;
       north_index_q <= index_q;
       north_channel_q <= channel_q;
+      north_part_q <= part_q;
       south_kind_q <= kind_q;
       south_index_q <= index_q;
       south_channel_q <= channel_q;
+      south_part_q <= part_q;
       if (kind_q != OP_NONE) begin
         north_tap_q <= tap_q;
         north_coef_q <= coef_q;
@@ -195,11 +224,13 @@ module gain_distribution #(
   assign north_op_kind = north_kind_q;
   assign north_op_index = north_index_q;
   assign north_op_channel = north_channel_q;
+  assign north_op_part = north_part_q;
   assign north_tap = north_tap_q;
   assign north_coef = north_coef_q;
   assign south_op_kind = south_kind_q;
   assign south_op_index = south_index_q;
   assign south_op_channel = south_channel_q;
+  assign south_op_part = south_part_q;
   assign south_tap = south_tap_q;
   assign south_coef = south_coef_q;
 

@@ -239,9 +239,10 @@ module input_stage #(
   end
 
   // Lane gates open for a received enable before it is applied, so that an enable at chirp_start finds the
-  // lane clocked, and stay open for 32 cycles after the last sample of an enabled lane.
+  // lane clocked, and stay open for 48 cycles after the last sample of an enabled lane, which covers the weight
+  // changes that an even slot leaves in flight.
   assign lane_clock_enable = {LANES{!profile_cleared}} | config_received[2 +: LANES] | applied_q[2 +: LANES]
-                           | (enable_last_q & {LANES{!since_q[5]}});
+                           | (enable_last_q & {LANES{since_q < 6'd48}});
 
   assign port_rx_valid = rx_valid_q;
   assign port_rx_data = rx_data_q;

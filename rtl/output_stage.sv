@@ -25,16 +25,11 @@ module output_stage (
     end
   end
 
-  // data words, held between valid words
+  // Data words are registered without enables: the lanes hold each word for the whole slot, and a word is only
+  // defined while its valid flag is set.
   always_ff @(posedge clk) begin
-    for (int channel = 0; channel < 12; channel++) begin
-      if (lane_valid[channel]) begin
-        transport_data_q[32*channel +: 32] <= lane_data[32*channel +: 32];
-      end
-      if (transport_valid_q[channel]) begin
-        port_data_q[32*channel +: 32] <= transport_data_q[32*channel +: 32];
-      end
-    end
+    transport_data_q <= lane_data;
+    port_data_q <= transport_data_q;
   end
 
   assign out_valid = port_valid_q;

@@ -251,11 +251,13 @@ module rasbora_loc #(
   logic [2:0]  north_op_kind;
   logic [1:0]  north_op_index;
   logic        north_op_channel;
+  logic        north_op_part;
   logic [31:0] north_tap;
   logic [35:0] north_coef;
   logic [2:0]  south_op_kind;
   logic [1:0]  south_op_index;
   logic        south_op_channel;
+  logic        south_op_part;
   logic [31:0] south_tap;
   logic [35:0] south_coef;
 
@@ -273,11 +275,13 @@ module rasbora_loc #(
     .north_op_kind(north_op_kind),
     .north_op_index(north_op_index),
     .north_op_channel(north_op_channel),
+    .north_op_part(north_op_part),
     .north_tap(north_tap),
     .north_coef(north_coef),
     .south_op_kind(south_op_kind),
     .south_op_index(south_op_index),
     .south_op_channel(south_op_channel),
+    .south_op_part(south_op_part),
     .south_tap(south_tap),
     .south_coef(south_coef)
   );
@@ -344,6 +348,7 @@ module rasbora_loc #(
       .op_kind(NORTH ? north_op_kind : south_op_kind),
       .op_index(NORTH ? north_op_index : south_op_index),
       .op_channel(NORTH ? north_op_channel : south_op_channel),
+      .op_part(NORTH ? north_op_part : south_op_part),
       .op_tap(NORTH ? north_tap : south_tap),
       .op_coef(NORTH ? north_coef : south_coef),
       .out_valid(lane_valid[FIRST +: CHANNELS_PER_LANE]),

@@ -291,7 +291,7 @@ def main():
     if options.action == "make":
         make(options.arguments[0], options.arguments[1], options.seed, options.samples, options.lanes)
         return 0
-    latency = options.latency if options.latency is not None else (10 if options.lanes == 12 else 11)
+    latency = options.latency if options.latency is not None else (11 if options.lanes == 12 else 13)
     return 0 if compare(options.arguments[0], options.arguments[1], options.lanes, latency) else 1
 
 
