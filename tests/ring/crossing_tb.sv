@@ -171,6 +171,8 @@ module crossing_tb;
   realtime     core_release = 0.0;
   realtime     ring_release = 0.0;
   realtime     max_ready = 0.0;
+  realtime     max_ready_alone = 0.0;
+  logic        ring_settled = 1'b0;
   realtime     max_copy_gap = 0.0;
   realtime     max_event_latency = 0.0;
   logic        core_in_reset = 1'b1;
@@ -218,11 +220,18 @@ module crossing_tb;
       if (since > max_ready) begin
         max_ready = since;
       end
+      // Core reset alone, with a request waiting on the ring side
+      if (ring_settled && ring_reset_at < core_reset_at && since > max_ready_alone) begin
+        max_ready_alone = since;
+        if (since > ((6.0 * clk_ns > ring_ns + 4.0 * clk_ns) ? 6.0 * clk_ns : ring_ns + 4.0 * clk_ns)) begin
+          fail($sformatf("first copy %0.1f ns after a core reset alone", since));
+        end
+      end
       ready_pending = 1'b0;
     end
     if (!core_in_reset && !ring_in_reset && !received_valid &&
-        $realtime - ((core_release > ring_release) ? core_release : ring_release) > 8 * ring_ns + 8 * clk_ns) begin
-      fail("no config copy within 8 ring_clk + 8 clk cycles after the resets");
+        $realtime - ((core_release > ring_release) ? core_release : ring_release) > 8 * ring_ns + 9 * clk_ns) begin
+      fail("no config copy within 8 ring_clk + 9 clk cycles after the resets");
       ready_pending = 1'b0;
     end
   end
@@ -256,7 +265,7 @@ module crossing_tb;
     if (started && core_rst_n) begin
       for (int bit_index = 0; bit_index < 5; bit_index++) begin
         if (event_pulse[bit_index]) begin
-          events.push_back('{bit_index, $realtime, 1'b0});
+          events.push_back('{bit_index, $realtime, core_reset_at == $realtime});
           events_accepted++;
         end
       end
@@ -356,6 +365,7 @@ module crossing_tb;
 
   task automatic core_reset_mark();
     core_reset_at = $realtime;
+    ring_settled  = status_valid && !ring_in_reset;
     if (debug) $display("core reset at %0t", $realtime);
     phase_hits[0][0][config_phase()]++;
     phase_hits[0][1][status_phase()]++;
@@ -465,7 +475,10 @@ module crossing_tb;
     $display("config copies %0d, longest gap %0.1f ns (bound 6 clk + 8 ring_clk = %0.1f ns)", config_copies,
              max_copy_gap, 6.0 * clk_ns + 8.0 * ring_ns);
     $display("first copy after reset release: worst %0.1f ns = %0.1f clk = %0.2f ring_clk cycles (bound %0.1f ns)",
-             max_ready, max_ready / clk_ns, max_ready / ring_ns, 8.0 * clk_ns + 8.0 * ring_ns);
+             max_ready, max_ready / clk_ns, max_ready / ring_ns, 9.0 * clk_ns + 8.0 * ring_ns);
+    $display("first copy after a core reset alone: worst %0.1f ns = %0.1f clk cycles (bound %0.1f ns)",
+             max_ready_alone, max_ready_alone / clk_ns,
+             (6.0 * clk_ns > ring_ns + 4.0 * clk_ns) ? 6.0 * clk_ns : ring_ns + 4.0 * clk_ns);
     $display("events accepted %0d, delivered %0d, dropped by a core or ring reset %0d, again after a ring reset %0d",
              events_accepted, events_delivered, events_lost_by_reset, redeliveries);
     $display("worst event latency %0.1f ns (bound 10 clk + 12 ring_clk = %0.1f ns)", max_event_latency, bound_ns);

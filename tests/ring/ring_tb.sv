@@ -312,6 +312,11 @@ module ring_tb;
     end
   end
 
+  // Clamp cases
+  logic [15:0] forgetting_values[5] = '{16'h0000, 16'hDFFF, 16'hE000, 16'hE001, 16'hFFFF};
+  logic [15:0] length_values[6]     = '{16'd0, 16'd1, 16'd255, 16'd256, 16'd257, 16'hFFFF};
+  logic [15:0] shift_values[6]      = '{16'd0, 16'd1, 16'd7, 16'd8, 16'd9, 16'hFFFF};
+
   int seed = 1;
 
   initial begin
@@ -498,10 +503,6 @@ module ring_tb;
     end
     $finish;
   end
-
-  logic [15:0] forgetting_values[5] = '{16'h0000, 16'hDFFF, 16'hE000, 16'hE001, 16'hFFFF};
-  logic [15:0] length_values[6]     = '{16'd0, 16'd1, 16'd255, 16'd256, 16'd257, 16'hFFFF};
-  logic [15:0] shift_values[6]      = '{16'd0, 16'd1, 16'd7, 16'd8, 16'd9, 16'hFFFF};
 
   initial begin
     #50ms;

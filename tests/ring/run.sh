@@ -45,4 +45,15 @@ done
 run_bench crossing_tb 13 "+clk_ns=6.25 +ring_ns=40"
 run_bench crossing_tb 14 "+clk_ns=40 +ring_ns=6.25"
 run_bench bus_tb 1
+
+# Four-state runs, from an unknown start
+for bench in ring_tb xstate_tb bus_tb; do
+  iverilog -g2012 -o "$build/$bench.vvp" -s $bench $control_rtl tests/ring/$bench.sv 2> "$build/$bench.icarus.log"
+  vvp -n "$build/$bench.vvp" +seed=5 > "$build/$bench.four_state.log" 2>&1 || true
+  if ! grep -q '^PASS' "$build/$bench.four_state.log" || grep -q -e '^ERROR' -e '^FAIL' "$build/$bench.four_state.log"; then
+    echo "FAIL: $bench in four states (see $build/$bench.four_state.log)"
+    exit 1
+  fi
+  echo "$bench: four-state run passed"
+done
 echo "all unit tests passed"
