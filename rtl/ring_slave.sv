@@ -86,7 +86,7 @@ module ring_slave #(
   // Forwarded word
   always_comb begin
     out_data = ring_in_data;
-    if (data0_word && !frame_write_q) begin
+    if (data0_word && !frame_write_q && !reg_read_error) begin
       out_data = reg_read_data;
     end else if (data1_word) begin
       out_data[15] = 1'b1;

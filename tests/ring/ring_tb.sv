@@ -166,7 +166,7 @@ module ring_tb;
         model_frame = 0;
       end
     end else if (ring_in_valid && model_frame == 1) begin
-      if (!model_write) begin
+      if (!model_write && model_address <= 4'd8) begin
         expect_data = model_read(model_address);
       end
       model_write_data = ring_in_data;
@@ -278,7 +278,7 @@ module ring_tb;
   end
 
   task automatic read_check(input logic [3:0] address, input logic [15:0] value, input logic error);
-    access(1'b0, address, 16'($urandom), 0);
+    access(1'b0, address, error ? value : 16'($urandom), 0);
     idle(2);
     if (last_data0 !== value || last_data1[15] !== 1'b1 || last_data1[14] !== error) begin
       errors++;
@@ -328,8 +328,11 @@ module ring_tb;
     repeat (4) @(negedge ring_clk);
 
     // Reset values, id, unknown addresses
-    for (int address = 0; address < 16; address++) begin
-      read_check(4'(address), model_read(4'(address)), address > 8);
+    for (int address = 0; address < 9; address++) begin
+      read_check(4'(address), model_read(4'(address)), 1'b0);
+    end
+    for (int address = 9; address < 16; address++) begin
+      read_check(4'(address), 16'h5A00 + 16'(address), 1'b1);
     end
 
     // Writes and read-back, with clamps
