@@ -44,8 +44,8 @@ def seed(index):
 def reciprocal(value):
     """Return (G, steps) with G ~ 2^49 / value, the reciprocal at scale 2^-18
     of a value at scale 2^-31. value must be at least 2^30."""
-    lead = value.bit_length() - 1
-    mant = value >> (lead - MANT_FRAC)
+    msb = value.bit_length() - 1
+    mant = value >> (msb - MANT_FRAC)
     index = (mant >> (MANT_FRAC - SEED_INDEX_BITS)) & ((1 << SEED_INDEX_BITS) - 1)
     y0 = seed(index)
 
@@ -55,7 +55,7 @@ def reciprocal(value):
     y1_full = (y0 << (MANT_FRAC + SEED_FRAC)) + y0 * error
 
     # y1_full is 1 / m at 2^-44; scale to 2^-18 with one rounding
-    return rnd(y1_full, lead - 5)
+    return rnd(y1_full, msb - 5)
 
 
 def inverse_lambda(lam):

@@ -123,7 +123,7 @@ module rls_engine (
 
   logic [3:0] a_select_next [3];
   logic [2:0] b_select_next [3];
-  logic       issue_next [3];
+  logic       valid_next [3];
   logic       conj_next [3];
   logic       clear_next [3];
   logic [1:0] round_next [3];
@@ -132,14 +132,14 @@ module rls_engine (
     for (int unit = 0; unit < 3; unit++) begin
       a_select_next[unit] = 4'd0;
       b_select_next[unit] = B_X0;
-      issue_next[unit] = 1'b0;
+      valid_next[unit] = 1'b0;
       conj_next[unit] = 1'b0;
       clear_next[unit] = 1'b0;
       round_next[unit] = ROUND_NONE;
     end
 
     // unit 0: A sources P00 P01 P02 P03 pi0 pi3 (P22,P33) P23 pil0 pil1 pil3
-    issue_next[0] = 1'b1;
+    valid_next[0] = 1'b1;
     case (slot)
       5'd2: begin
         a_select_next[0] = 4'd0;
@@ -236,12 +236,12 @@ module rls_engine (
         round_next[0] = ROUND_16;
       end
       default: begin
-        issue_next[0] = 1'b0;
+        valid_next[0] = 1'b0;
       end
     endcase
 
     // unit 1: A sources P01 P11 P12 P13 P03 pi1 pi3 pil1 pil2 pil3
-    issue_next[1] = 1'b1;
+    valid_next[1] = 1'b1;
     case (slot)
       5'd2: begin
         a_select_next[1] = 4'd0;
@@ -332,12 +332,12 @@ module rls_engine (
         round_next[1] = ROUND_16;
       end
       default: begin
-        issue_next[1] = 1'b0;
+        valid_next[1] = 1'b0;
       end
     endcase
 
     // unit 2: A sources P02 P12 P22 P23 P33 pi2 (P00,P11) P13 pil2 pil3
-    issue_next[2] = 1'b1;
+    valid_next[2] = 1'b1;
     case (slot)
       5'd2: begin
         a_select_next[2] = 4'd0;
@@ -427,14 +427,14 @@ module rls_engine (
         round_next[2] = ROUND_16;
       end
       default: begin
-        issue_next[2] = 1'b0;
+        valid_next[2] = 1'b0;
       end
     endcase
   end
 
   logic [3:0] a_select [3];
   logic [2:0] b_select [3];
-  logic       issue [3];
+  logic       mac_valid [3];
   logic       conj_mode [3];
   logic       clear [3];
   logic [1:0] round_select [3];
@@ -444,7 +444,7 @@ module rls_engine (
       for (int unit = 0; unit < 3; unit++) begin
         a_select[unit] <= 4'd0;
         b_select[unit] <= B_X0;
-        issue[unit] <= 1'b0;
+        mac_valid[unit] <= 1'b0;
         conj_mode[unit] <= 1'b0;
         clear[unit] <= 1'b0;
         round_select[unit] <= ROUND_NONE;
@@ -453,7 +453,7 @@ module rls_engine (
       for (int unit = 0; unit < 3; unit++) begin
         a_select[unit] <= a_select_next[unit];
         b_select[unit] <= b_select_next[unit];
-        issue[unit] <= issue_next[unit];
+        mac_valid[unit] <= valid_next[unit];
         conj_mode[unit] <= conj_next[unit];
         clear[unit] <= clear_next[unit];
         round_select[unit] <= round_next[unit];
@@ -658,7 +658,7 @@ module rls_engine (
   for (genvar unit = 0; unit < 3; unit++) begin : g_mac
     rls_mac u_mac (
       .clk           (clk),
-      .issue         (issue[unit]),
+      .valid         (mac_valid[unit]),
       .conj_mode     (conj_mode[unit]),
       .clear         (clear[unit]),
       .preload_select(round_select[unit]),

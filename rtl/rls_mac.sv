@@ -1,7 +1,7 @@
 // Complex multiply-accumulate unit of the RLS engine
 module rls_mac (
   input  logic               clk,
-  input  logic               issue,
+  input  logic               valid,
   input  logic               conj_mode,
   input  logic               clear,
   input  logic [1:0]         preload_select,
@@ -18,7 +18,7 @@ module rls_mac (
   logic signed [23:0] op_a_im;
   logic signed [19:0] op_b_re;
   logic signed [19:0] op_b_im;
-  logic               op_issue;
+  logic               op_valid;
   logic               op_conj;
   logic               op_clear;
   logic [1:0]         op_preload;
@@ -28,7 +28,7 @@ module rls_mac (
     op_a_im <= a_im;
     op_b_re <= b_re;
     op_b_im <= b_im;
-    op_issue <= issue;
+    op_valid <= valid;
     op_conj <= conj_mode;
     op_clear <= clear;
     op_preload <= preload_select;
@@ -53,7 +53,7 @@ module rls_mac (
   logic signed [33:0] ri_high;
   logic signed [34:0] ir_low;
   logic signed [33:0] ir_high;
-  logic               pp_issue;
+  logic               pp_valid;
   logic               pp_conj;
   logic               pp_clear;
   logic [1:0]         pp_preload;
@@ -67,7 +67,7 @@ module rls_mac (
     ri_high <= op_a_re * b_im_high;
     ir_low <= op_a_im * b_re_low;
     ir_high <= op_a_im * b_re_high;
-    pp_issue <= op_issue;
+    pp_valid <= op_valid;
     pp_conj <= op_conj;
     pp_clear <= op_clear;
     pp_preload <= op_preload;
@@ -101,7 +101,7 @@ module rls_mac (
   assign base_im = pp_clear ? preload : acc_im;
 
   always_ff @(posedge clk) begin
-    if (pp_issue) begin
+    if (pp_valid) begin
       if (pp_conj) begin
         acc_re <= base_re + product_rr + product_ii;
         acc_im <= base_im + product_ri - product_ir;

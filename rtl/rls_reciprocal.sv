@@ -17,13 +17,13 @@ module rls_reciprocal (
   end
 
   // stage 1: leading one and normalize
-  logic [5:0] lead_next;
+  logic [5:0] msb_next;
 
   always_comb begin
-    lead_next = 6'd30;
+    msb_next = 6'd30;
     for (int bit_index = 31; bit_index < 44; bit_index++) begin
       if (in_value[bit_index]) begin
-        lead_next = 6'(bit_index);
+        msb_next = 6'(bit_index);
       end
     end
   end
@@ -31,33 +31,33 @@ module rls_reciprocal (
   logic [20:0] mant_next;
   logic [4:0]  norm_shift;
 
-  assign norm_shift = 5'(lead_next - 6'd20);
+  assign norm_shift = 5'(msb_next - 6'd20);
   assign mant_next = 21'(in_value >> norm_shift);
 
   logic [20:0] mant_1;
-  logic [5:0]  lead_1;
+  logic [5:0]  msb_1;
   logic        valid_1;
 
   always_ff @(posedge clk) begin
     mant_1 <= mant_next;
-    lead_1 <= lead_next;
+    msb_1 <= msb_next;
   end
 
   // stage 2: seed
   logic [20:0] mant_2;
-  logic [5:0]  lead_2;
+  logic [5:0]  msb_2;
   logic [11:0] seed_2;
   logic        valid_2;
 
   always_ff @(posedge clk) begin
     mant_2 <= mant_1;
-    lead_2 <= lead_1;
+    msb_2 <= msb_1;
     seed_2 <= seed_table[mant_1[19:12]];
   end
 
   // stage 3: error of the seed, 1 - m y0 at 2^-32
   logic signed [24:0] error_3;
-  logic [5:0]         lead_3;
+  logic [5:0]         msb_3;
   logic [11:0]        seed_3;
   logic               valid_3;
   logic [33:0]        estimate;
@@ -66,13 +66,13 @@ module rls_reciprocal (
 
   always_ff @(posedge clk) begin
     error_3 <= 25'((34'd1 << 32) - estimate);
-    lead_3 <= lead_2;
+    msb_3 <= msb_2;
     seed_3 <= seed_2;
   end
 
   // stage 4: Newton step, y0 + y0 (1 - m y0) at 2^-44
   logic [43:0] refined_4;
-  logic [5:0]  lead_4;
+  logic [5:0]  msb_4;
   logic        valid_4;
   logic signed [45:0] correction;
 
@@ -80,14 +80,14 @@ module rls_reciprocal (
 
   always_ff @(posedge clk) begin
     refined_4 <= 44'(({34'd0, seed_3} << 32) + 46'(correction));
-    lead_4 <= lead_3;
+    msb_4 <= msb_3;
   end
 
   // stage 5: scale to 2^-18 with rounding
   logic [5:0]  round_shift;
   logic [20:0] scaled;
 
-  assign round_shift = lead_4 - 6'd6;
+  assign round_shift = msb_4 - 6'd6;
   assign scaled = 21'(refined_4 >> round_shift);
 
   always_ff @(posedge clk) begin
