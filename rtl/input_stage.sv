@@ -220,6 +220,18 @@ module input_stage #(
     end
   end
 
+  // Lane gates stay open from the core reset until every profile stage has cleared its bins, so that the
+  // stages see clock edges while their reset is asserted.
+  logic clearing_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clearing_q <= 1'b1;
+    end else begin
+      clearing_q <= !profile_cleared;
+    end
+  end
+
   // status events
   logic       alignment;
   logic [4:0] event_q;
@@ -241,7 +253,7 @@ module input_stage #(
   // Lane gates open for a received enable before it is applied, so that an enable at chirp_start finds the
   // lane clocked, and stay open for 48 cycles after the last sample of an enabled lane, which covers the weight
   // changes that an even slot leaves in flight.
-  assign lane_clock_enable = {LANES{!profile_cleared}} | config_received[2 +: LANES] | applied_q[2 +: LANES]
+  assign lane_clock_enable = {LANES{clearing_q}} | config_received[2 +: LANES] | applied_q[2 +: LANES]
                            | (enable_last_q & {LANES{since_q < 6'd48}});
 
   assign port_rx_valid = rx_valid_q;

@@ -73,6 +73,7 @@ class Block:
         self.applied = None
         self.applied_token = self.token_request
         self.chirp_pending = True
+        self.restart_pending = False
         self.cal = 0
         self.apply()
 
@@ -87,17 +88,22 @@ class Block:
         else:
             self.registers[address] = clamp_register(address, value, self.lanes)
 
+    def chirp(self, chirp_cal):
+        self.apply()
+        self.cal = chirp_cal
+        self.chirp_pending = True
+        if self.token_request != self.applied_token:
+            self.restart_pending = True
+            self.applied_token = self.token_request
+
     def sample(self, chirp_start, chirp_cal, rx_mask, reference, rx_words):
-        restart = False
         if chirp_start:
-            self.apply()
-            self.cal = chirp_cal
-            if self.token_request != self.applied_token:
-                restart = True
-                self.applied_token = self.token_request
+            self.chirp(chirp_cal)
+        restart = self.restart_pending
+        self.restart_pending = False
         config = self.applied
         length = config[4]
-        if chirp_start or self.chirp_pending:
+        if self.chirp_pending:
             self.pos = 0
         else:
             self.pos = (self.pos + 1) % length
@@ -175,10 +181,10 @@ def make(scenario, path, seed, samples, lanes):
     offsets = [(rng.randint(-3000, 3000), rng.randint(-3000, 3000)) for _ in range(12)]
     history = [(0, 0)] * 4
     length = 256
-    mask = 0xFFF
+    mixed = scenario == "mixed"
+    restart_age = 10
     if scenario == "basic":
-        lines.append("C 3 c000")
-        lines.append("C 2 f800")
+        lines += ["C 3 c000", "C 2 f800"]
     elif scenario == "calibration":
         length = 2
         lines += ["C 4 2", "C 5 2"]
@@ -189,10 +195,14 @@ def make(scenario, path, seed, samples, lanes):
         lines += ["C 3 ffff", "C 2 e000"]
     elif scenario == "lanes":
         lines += ["C 1 %x" % (0x5A5 & ((1 << lanes) - 1))]
+    elif mixed:
+        length = 5
+        lines += ["C 4 5", "C 5 3", "C 3 a000"]
     for n in range(samples):
         gap = spacing + (rng.randint(0, 40) if rng.random() < 0.3 else 0)
         start = 1 if n % 64 == 0 else 0
         cal = 1 if scenario in ("calibration", "short") and n < samples // 2 else 0
+        mask = 0xFFF
         if scenario == "lanes" and n == samples // 3:
             lines.append("C 1 %x" % (0x0F3 & ((1 << lanes) - 1)))
             start = 1
@@ -207,8 +217,36 @@ def make(scenario, path, seed, samples, lanes):
             start = 1
         if scenario == "lanes" and n % 37 == 5:
             mask = 0xFFF ^ (1 << rng.randint(0, 11))
-        else:
-            mask = 0xFFF
+        if mixed:
+            start = 1 if rng.random() < 0.1 else 0
+            cal = rng.randint(0, 1)
+            choice = rng.random()
+            if choice < 0.04:
+                lines.append("C 1 %x" % rng.randint(0, (1 << lanes) - 1))
+                start = 1
+            elif choice < 0.07:
+                # a restart request while the previous one is still on its way back is ignored by the registers
+                value = rng.choice([0, 1, 2, 3]) if restart_age > 4 else rng.choice([0, 1])
+                restart_age = 0 if value & 2 else restart_age
+                lines.append("C 0 %x" % value)
+                start = 1
+            elif choice < 0.09:
+                lines.append("C 3 %x" % rng.randint(0, 0xFFFF))
+                start = 1
+            elif choice < 0.10:
+                lines.append("R")
+            if rng.random() < 0.08:
+                lines.append("K %d %d" % (rng.randint(1, spacing - 2), rng.randint(0, 1)))
+                gap = max(1, gap - spacing // 2)
+                start = 0
+            if rng.random() < 0.05:
+                lines.append("A %d %03x" % (rng.randint(1, 4), rng.randint(1, 0xFFF)))
+                gap = max(1, gap - 5)
+            if rng.random() < 0.05:
+                gap = rng.randint(1, spacing - 1)
+            if rng.random() < 0.1:
+                mask = rng.randint(0, 0xFFF)
+        restart_age += 1
         amplitude = 30000 if scenario == "saturate" else 12000
         reference = (rng.randint(-amplitude, amplitude), rng.randint(-amplitude, amplitude))
         history = [reference] + history[:3]
@@ -230,10 +268,31 @@ def make(scenario, path, seed, samples, lanes):
         handle.write("\n".join(lines) + "\n")
 
 
+EVENT_WINDOW = {0: (1, 3), 1: (1, 3), 2: (5, 14)}
+
+
 def compare(stimulus_path, log_path, lanes, latency):
+    """Replays the stimulus against the log: acceptance follows the logged cycles, outputs and the spacing,
+    alignment and saturation events must match."""
     block = Block(lanes)
-    expected = []
+    spacing = 16 * (12 // lanes)
+    log = [line.split() for line in open(log_path)]
+    strobes = [(fields[0], int(fields[1])) for fields in log if fields[0] in "IKAR"]
+    seen = {}
+    events = {0: [], 1: [], 2: []}
+    for fields in log:
+        if fields[0] == "O":
+            seen[(int(fields[1]), int(fields[2]))] = int(fields[3], 16)
+        elif fields[0] == "E":
+            for bit in events:
+                if int(fields[2]) >> bit & 1:
+                    events[bit].append(int(fields[1]))
+    expected = {0: [], 1: [], 2: []}
+    failures = 0
+    checked = 0
+    samples = 0
     started = False
+    last = None
     for line in open(stimulus_path):
         fields = line.split()
         if not fields:
@@ -243,39 +302,65 @@ def compare(stimulus_path, log_path, lanes, latency):
             if not started:
                 block.apply()
                 block.applied_token = block.token_request
-        elif fields[0] == "R":
+            continue
+        kind, cycle = strobes.pop(0)
+        if fields[0] == "R":
             block.core_reset()
+            last = None
+        elif fields[0] == "K":
+            block.chirp(int(fields[2]))
+        elif fields[0] == "A":
+            expected[1].append(cycle)
         elif fields[0] == "S":
             started = True
+            chirp_start, chirp_cal, rx_mask = int(fields[2]), int(fields[3]), int(fields[4], 16)
+            if last is not None and cycle - last < spacing:
+                expected[0].append(cycle)
+                if rx_mask:
+                    expected[1].append(cycle)
+                if chirp_start:
+                    block.chirp(chirp_cal)
+                continue
+            last = cycle
+            samples += 1
+            enable = [block.registers[1] >> lane & 1 for lane in range(lanes)] if chirp_start else \
+                [block.applied[1] >> lane & 1 for lane in range(lanes)]
+            missing = any(enable[channel // (12 // lanes)] and not rx_mask >> channel & 1 for channel in range(12))
+            if missing:
+                expected[1].append(cycle)
             words = [int(word, 16) for word in fields[6:18]]
-            outputs, _ = block.sample(int(fields[2]), int(fields[3]), int(fields[4], 16), int(fields[5], 16), words)
-            expected.append(outputs)
-    inputs = []
-    seen = {}
-    for line in open(log_path):
-        fields = line.split()
-        if fields[0] == "I":
-            inputs.append(int(fields[1]))
-        elif fields[0] == "O":
-            seen[(int(fields[1]), int(fields[2]))] = int(fields[3], 16)
-    failures = 0
-    checked = 0
-    for n, outputs in enumerate(expected):
-        cycle = inputs[n] + latency
-        for channel in range(12):
-            got = seen.pop((cycle, channel), None)
-            want = outputs.get(channel)
-            if got != want:
-                failures += 1
-                if failures <= 10:
-                    print("sample %d channel %d: expected %s, got %s" % (
-                        n, channel, "none" if want is None else "%08x" % want, "none" if got is None else "%08x" % got))
-            else:
-                checked += want is not None
+            outputs, saturated = block.sample(chirp_start, chirp_cal, rx_mask, int(fields[5], 16), words)
+            if saturated:
+                expected[2].append(cycle)
+            for channel in range(12):
+                got = seen.pop((cycle + latency, channel), None)
+                want = outputs.get(channel)
+                if got != want:
+                    failures += 1
+                    if failures <= 10:
+                        print("sample %d (cycle %d) channel %d: expected %s, got %s" % (
+                            block.index - 1, cycle, channel, "none" if want is None else "%08x" % want,
+                            "none" if got is None else "%08x" % got))
+                else:
+                    checked += want is not None
     for (cycle, channel), word in list(seen.items())[:5]:
         print("unexpected output at cycle %d channel %d: %08x" % (cycle, channel, word))
     failures += len(seen)
-    print("%d samples, %d words checked, %d mismatches" % (len(expected), checked, failures))
+    names = {0: "spacing", 1: "alignment", 2: "saturation"}
+    for bit, cycles in expected.items():
+        logged = list(events[bit])
+        low, high = EVENT_WINDOW[bit]
+        for cycle in sorted(set(cycles)):
+            match = [when for when in logged if cycle + low <= when <= cycle + high]
+            for when in match:
+                logged.remove(when)
+            if not match:
+                failures += 1
+                print("missing %s event for cycle %d" % (names[bit], cycle))
+        for when in logged:
+            failures += 1
+            print("unexpected %s event at cycle %d" % (names[bit], when))
+    print("%d samples, %d words checked, %d mismatches" % (samples, checked, failures))
     return failures == 0
 
 

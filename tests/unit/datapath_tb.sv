@@ -68,8 +68,11 @@ module datapath_tb #(
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    if (dut.event_pulse != '0 && cycle > 2) begin
+      $fdisplay(log_file, "E %0d %0d", cycle, dut.event_pulse);
+    end
     for (int channel = 0; channel < 12; channel++) begin
-      if (out_valid[channel]) begin
+      if (out_valid[channel] && cycle > 2) begin
         $fdisplay(log_file, "O %0d %0d %08x", cycle, channel, out_data[32*channel +: 32]);
       end
     end
@@ -133,14 +136,35 @@ module datapath_tb #(
           repeat (2000) @(negedge clk);
         end
       end else if (kind == "R") begin
-        // core reset alone
-        @(negedge clk);
+        // core reset alone, once the outputs of the last sample are out
+        repeat (40) @(negedge clk);
         rst_n = 1'b0;
         repeat (30) @(negedge clk);
         rst_n = 1'b1;
         repeat (1024) @(negedge clk);
         core_released = 1'b1;
         $fdisplay(log_file, "R %0d", cycle);
+      end else if (kind == "K" || kind == "A") begin
+        if (!core_released) begin
+          @(negedge clk);
+          rst_n = 1'b1;
+          repeat (1024) @(negedge clk);
+          core_released = 1'b1;
+        end
+        count = $fscanf(stimulus, "%d %h", gap, mask);
+        repeat (gap - 1) @(negedge clk);
+        @(negedge clk);
+        if (kind == "K") begin
+          chirp_start = 1'b1;
+          chirp_cal = mask[0];
+        end else begin
+          rx_valid = mask[11:0];
+        end
+        $fdisplay(log_file, "%s %0d", kind, cycle);
+        @(negedge clk);
+        chirp_start = 1'b0;
+        chirp_cal = 1'b0;
+        rx_valid = '0;
       end else if (kind == "S") begin
         if (!core_released) begin
           @(negedge clk);
