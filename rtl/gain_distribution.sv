@@ -1,8 +1,8 @@
 // Gain distribution: carries reference taps, RLS gains and the learn rate to the lanes in two register stages,
 // one operand per cycle. A sequencer steps through the lane slot after each accepted sample and sends an operation
 // code along with the operands, so all lanes run the same schedule without counters of their own. Gains are kept in
-// two banks chosen by bit 1 of the sample index of their update, because the lanes apply the gain of update n in
-// the slot of sample n+3, when the gain of update n+2 may already have arrived.
+// two banks chosen by bit 1 of the sample index of their update, because the lanes still read the gain of update n
+// in the slot of sample n+3, when the gain of update n+2 may already have arrived.
 
 module gain_distribution #(
   parameter int LANES = 12
@@ -87,7 +87,7 @@ module gain_distribution #(
   assign active = sample_accept | running_q;
 
   // Operation of this step, one part of a complex product per step. Even slots run the older-tap sum, mu times
-  // the error and the changes of weights 1 to 3; odd slots the change of weight 0 and then the older-tap sum.
+  // the error and the changes of weights 1 to 3. Odd slots run the change of weight 0 and then the older-tap sum.
   logic [2:0]  kind;
   logic [1:0]  index;
   logic        channel;
