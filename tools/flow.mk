@@ -45,6 +45,9 @@ define equivalence
 	  status=$$?; tail -n 5 $(abspath $(LOGS))/equiv.log; exit $$status
 endef
 
-# Simulation: $(1) top, $(2) sources, $(3) plusargs, $(4) log; passes on a last line of BENCH PASS
-simulate = mkdir -p $(dir $(4)) && { $(SIM_TOOL) sim $(addprefix -v ,$(SIM_MODEL_FILES)) $(2) --top $(1) --seed 1 --timescale 1ns/1ps \
-  $(3) > $(4) 2>&1; status=$$?; echo "$(4):"; tail -n 2 $(4); [ $$status -eq 0 ] && tail -n 1 $(4) | grep -q "BENCH PASS"; }
+# Simulation: $(1) top, $(2) sources, $(3) plusargs, $(4) log, $(5) more options; passes on exit 0 and a last line
+# of BENCH PASS. A netlist simulation adds $(NETLIST_SIM) for the kit's cell models without timing.
+NETLIST_SIM := -nospecify
+simulate = mkdir -p $(dir $(4)) && { $(SIM_TOOL) sim $(addprefix -v ,$(SIM_MODEL_FILES)) $(2) --top $(1) --seed 1 \
+  --timescale 1ns/1ps $(5) $(3) > $(4) 2>&1; status=$$?; echo "$(4):"; tail -n 2 $(4); \
+  [ $$status -eq 0 ] && tail -n 1 $(4) | grep -q "BENCH PASS"; }
