@@ -77,11 +77,10 @@ module input_stage #(
   // core state
   logic             ready_q;
   logic [58:0]      applied_q;
-  logic             chirp_pending_q;
+  logic             zero_next_q;
   logic             restart_pending_q;
   logic             cal_flag_q;
   logic [7:0]       next_pos_q;
-  logic             next_zero_q;
   logic [5:0]       since_q;
   logic [1:0]       index_q;
   logic [LANES-1:0] enable_last_q;
@@ -109,7 +108,7 @@ module input_stage #(
 
   assign effective = chirp_now ? config_received : applied_q;
   assign restart_now = restart_pending_q | (chirp_now & (effective[1] != applied_q[1]));
-  assign pos_zero = chirp_now | chirp_pending_q | next_zero_q;
+  assign pos_zero = chirp_now | zero_next_q;
   assign position = pos_zero ? 8'd0 : next_pos_q;
   assign length = effective[54:46];
   assign following = ({1'b0, position} + 9'd1 >= length) ? 8'd0 : position + 8'd1;
@@ -132,19 +131,19 @@ module input_stage #(
     if (!rst_n) begin
       ready_q <= 1'b0;
       applied_q <= '0;
-      chirp_pending_q <= 1'b0;
+      zero_next_q <= 1'b1;
       restart_pending_q <= 1'b0;
       cal_flag_q <= 1'b0;
     end else if (becoming_ready) begin
       ready_q <= 1'b1;
       applied_q <= config_received;
-      chirp_pending_q <= 1'b1;
+      zero_next_q <= 1'b1;
     end else if (ready_q) begin
       if (chirp_now) begin
         applied_q <= config_received;
         cal_flag_q <= chirp_cal_q;
       end
-      chirp_pending_q <= !accept & (chirp_now | chirp_pending_q);
+      zero_next_q <= accept ? following == 8'd0 : chirp_now | zero_next_q;
       restart_pending_q <= !accept & restart_now;
     end
   end
@@ -155,13 +154,11 @@ module input_stage #(
       since_q <= '1;
       index_q <= 2'd0;
       next_pos_q <= 8'd0;
-      next_zero_q <= 1'b1;
       enable_last_q <= '0;
     end else if (accept) begin
       since_q <= 6'd1;
       index_q <= index_q + 2'd1;
       next_pos_q <= following;
-      next_zero_q <= following == 8'd0;
       enable_last_q <= lane_enable;
     end else if (since_q != '1) begin
       since_q <= since_q + 6'd1;
@@ -260,7 +257,8 @@ module input_stage #(
   assign port_rx_data = rx_data_q;
   assign port_ref_data = ref_data_q;
   assign sample_accept = accept;
-  assign bin0_select = pos_zero;
+  // A strobe before ready gives no accepted sample, so the profile stages may select bin 0 without ready
+  assign bin0_select = chirp_start_q | zero_next_q;
   assign sample_valid = sample_valid_q;
   assign sample_even = !sample_index_q[0];
   assign sample_index = sample_index_q;

@@ -63,17 +63,17 @@ module profile_stage (
 
   assign sample_data = data_q;
 
-  // leaky average, rounded to nearest
+  // Leaky average, rounded to nearest. p + rnd(d - p, s) is formed as (2p + ((d - p) >>> (s - 1)) + 1) >>> 1,
+  // which needs one adder after the shifter instead of two.
   logic [31:0]        updated;
-  logic signed [17:0] rounded [2];
-  logic signed [17:0] half;
-
-  assign half = 18'sd1 <<< (sample_shift - 4'd1);
+  logic signed [16:0] scaled [2];
+  logic signed [17:0] total [2];
 
   always_comb begin
     for (int part = 0; part < 2; part++) begin
-      rounded[part] = (18'(difference_q[part]) + half) >>> sample_shift;
-      updated[16*part +: 16] = profile_q[16*part +: 16] + rounded[part][15:0];
+      scaled[part] = difference_q[part] >>> (sample_shift - 4'd1);
+      total[part] = $signed({profile_q[16*part+15], profile_q[16*part +: 16], 1'b1}) + 18'(scaled[part]);
+      updated[16*part +: 16] = total[part][16:1];
     end
   end
 

@@ -235,6 +235,12 @@ def make(scenario, path, seed, samples, lanes):
                 start = 1
             elif choice < 0.10:
                 lines.append("R")
+            elif choice < 0.13:
+                lines.append("C 5 %x" % rng.randint(0, 9))
+                start = 1
+            elif choice < 0.15:
+                lines.append("C 4 %x" % rng.choice([0, 1, 2, 3, 7, 256, 300]))
+                start = 1
             if rng.random() < 0.08:
                 lines.append("K %d %d" % (rng.randint(1, spacing - 2), rng.randint(0, 1)))
                 gap = max(1, gap - spacing // 2)
