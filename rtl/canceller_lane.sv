@@ -1,8 +1,8 @@
 // Canceller lane: estimates the coupling of its channels from four reference taps, subtracts it and adapts the
-// weights with the shared RLS gain. Two real multipliers form one part of a complex product per cycle, real part
-// first, driven by the operation codes from the gain distribution: the newest-tap product right after the sample,
-// then the older-tap sum of the next sample, mu times the error and the changes of weights 1 to 3 in even slots,
-// and the change of weight 0 before the older-tap sum in odd slots.
+// weights with the gain of the RLS engine. Two real multipliers form one part of a complex product per cycle, real
+// part first, driven by the operation codes from the gain distribution: the newest-tap product right after the
+// sample, then the older-tap sum of the next sample, mu times the error and the changes of weights 1 to 3 in even
+// slots, and the change of weight 0 before the older-tap sum in odd slots.
 
 module canceller_lane #(
   parameter int LANES = 12,
@@ -82,31 +82,31 @@ module canceller_lane #(
   end
 
   // operand select
-  operation_t         issue;
-  logic [0:0]         issue_channel;
+  operation_t         operation;
+  logic [0:0]         operand_channel;
   logic signed [23:0] p_real;
   logic signed [23:0] p_imag;
   logic signed [15:0] q_real;
   logic signed [15:0] q_imag;
 
-  assign issue = '{kind: op_kind, index: op_index, channel: op_channel & (CHANNELS > 1), part: op_part};
-  assign issue_channel = issue.channel & (CHANNELS > 1);
+  assign operation = '{kind: op_kind, index: op_index, channel: op_channel & (CHANNELS > 1), part: op_part};
+  assign operand_channel = operation.channel & (CHANNELS > 1);
 
   always_comb begin
-    p_real = weight_q[issue_channel][issue.index][0];
-    p_imag = weight_q[issue_channel][issue.index][1];
+    p_real = weight_q[operand_channel][operation.index][0];
+    p_imag = weight_q[operand_channel][operation.index][1];
     q_real = op_tap[15:0];
     q_imag = op_tap[31:16];
-    if (issue.kind == OP_DELTA || issue.kind == OP_RATE) begin
+    if (operation.kind == OP_DELTA || operation.kind == OP_RATE) begin
       p_real = 24'(signed'(op_coef[17:0]));
       p_imag = 24'(signed'(op_coef[35:18]));
     end
-    if (issue.kind == OP_DELTA) begin
-      q_real = update_error_q[issue_channel][0];
-      q_imag = update_error_q[issue_channel][1];
-    end else if (issue.kind == OP_RATE) begin
-      q_real = error_q[issue_channel][0];
-      q_imag = error_q[issue_channel][1];
+    if (operation.kind == OP_DELTA) begin
+      q_real = update_error_q[operand_channel][0];
+      q_imag = update_error_q[operand_channel][1];
+    end else if (operation.kind == OP_RATE) begin
+      q_real = error_q[operand_channel][0];
+      q_imag = error_q[operand_channel][1];
     end
   end
 
@@ -118,11 +118,11 @@ module canceller_lane #(
   logic signed [15:0] b_q_q;
 
   always_ff @(posedge clk) begin
-    if (issue.kind != OP_NONE) begin
+    if (operation.kind != OP_NONE) begin
       a_p_q <= p_real;
-      a_q_q <= issue.part ? q_imag : q_real;
+      a_q_q <= operation.part ? q_imag : q_real;
       b_p_q <= p_imag;
-      b_q_q <= issue.part ? q_real : q_imag;
+      b_q_q <= operation.part ? q_real : q_imag;
     end
   end
 
@@ -161,7 +161,7 @@ module canceller_lane #(
       stage_c_q <= '0;
       stage_d_q <= '0;
     end else begin
-      stage_a_q <= issue;
+      stage_a_q <= operation;
       stage_b_q <= stage_a_q;
       stage_c_q <= stage_b_q;
       stage_d_q <= stage_c_q;
