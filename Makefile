@@ -27,7 +27,7 @@ comma := ,
 
 include tools/flow.mk
 
-.PHONY: all synth floorplan place equiv early picture signoff bench lanes6 clean FORCE
+.PHONY: all synth floorplan place cts route equiv early picture signoff bench lanes6 clean FORCE
 all: place
 
 # Stamps
@@ -76,6 +76,25 @@ $(BUILD)/place.odb: $(BUILD)/place.sum
 
 place: $(BUILD)/place.odb
 
+# Clock tree and routing
+CTS_SCRIPTS := flow/cts.tcl
+ROUTE_SCRIPTS := flow/route.tcl
+
+$(BUILD)/cts.sum: $(BUILD)/place.odb FORCE
+	@$(call stamp,$< $(CTS_SCRIPTS) flow/stage.tcl flow/config.tcl $(SDC_FUNC) tools/flow.mk,$(THREADS))
+
+$(BUILD)/cts.odb: $(BUILD)/cts.sum
+	$(call layout_stage,cts,$(CTS_SCRIPTS),$(BUILD)/place.odb)
+
+$(BUILD)/route.sum: $(BUILD)/cts.odb FORCE
+	@$(call stamp,$< $(ROUTE_SCRIPTS) flow/stage.tcl flow/config.tcl $(SDC_FUNC) tools/flow.mk,$(THREADS))
+
+$(BUILD)/route.odb: $(BUILD)/route.sum
+	$(call layout_stage,route,$(ROUTE_SCRIPTS),$(BUILD)/cts.odb)
+
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+
 # Equivalence
 $(BUILD)/equiv.sum: $(BUILD)/synth.v FORCE
 	@$(call stamp,$< $(RTL_FILES) tools/equiv.yaml tools/drop_port.py tools/flow.mk,$(PARAMETERS))
@@ -93,7 +112,7 @@ early: $(BUILD)/synth.v
 	signoff run signoff/$(DESIGN).toml --early $(EARLY_INPUT)
 
 # Layout picture
-PICTURE_DEF = $(lastword $(wildcard $(BUILD)/floorplan.def $(BUILD)/place.def $(BUILD)/final.def))
+PICTURE_DEF = $(lastword $(wildcard $(BUILD)/floorplan.def $(BUILD)/place.def $(BUILD)/cts.def $(BUILD)/route.def))
 
 picture:
 	mkdir -p $(REPORTS)/picture
