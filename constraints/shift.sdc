@@ -10,6 +10,7 @@ create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.19 [get_clocks ring_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks ring_clk]
 
+# Propagated once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
@@ -30,6 +31,7 @@ set_case_analysis 1 [get_ports scan_mode]
 set_load 0.020 [all_outputs]
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 
+# Port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
