@@ -1,0 +1,68 @@
+# Project checks beside the sign-off command
+
+CHECKS := $(BUILD)/checks
+LATE_KIT := $(BUILD_ROOT)/late_kit
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+flow_setting = $(shell echo 'source flow/config.tcl; puts $(1)' | tclsh)
+TECH_LEF := $(call flow_setting,$$::tech_lef)
+CELL_LEF := $(call flow_setting,$$::cell_lef)
+SRAM_LEF := $(call flow_setting,$$::sram_lef)
+RCX_RULES := $(call flow_setting,$$::rcx_rules)
+PLATFORM_DIR := $(call flow_setting,$$::platform_dir)
+CORNER_LIBS = $(call flow_setting,$$::lib_files($(1)))
+CELL_LIBS := $(foreach corner,slow typ fast,$(firstword $(call CORNER_LIBS,$(corner))))
+
+# Kit names of the sign-off corners
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_typ := typ_1p20V_25C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+
+.PHONY: late-kit count-banned check-tm2 check-em check-clock-slew check-scan check-xprop checks checks-test
+
+checks: check-tm2 check-em check-clock-slew check-scan check-xprop
+
+# Late kit
+late-kit:
+	python3 scripts/late_kit.py --out $(LATE_KIT) --tech-lef $(TECH_LEF) --rules $(RCX_RULES) \
+	  --setrc $(PLATFORM_DIR)/setRC.tcl --liberty $(CELL_LIBS)
+
+BANNED_INPUT = $(lastword $(wildcard $(BUILD)/synth.v $(BUILD)/place.def $(BUILD)/route.def $(BUILD)/final.def))
+
+count-banned:
+	@test -n "$(BANNED_INPUT)" || { echo "count_banned: FAIL no netlist or DEF in $(BUILD)"; exit 1; }
+	python3 scripts/count_banned.py $(BANNED_INPUT)
+
+# TopMetal2
+check-tm2:
+	$(CHECK_PYTHON) scripts/check_tm2.py $(BUILD)/final.gds
+
+# Supply electromigration
+# The sign-off run writes one current table per supply net and empties its folder when it starts, so this runs
+# after it.
+SUPPLY_NETS := VDD VSS
+
+check-em:
+	mkdir -p $(CHECKS)
+	python3 scripts/check_em.py --tech-lef $(TECH_LEF) --lef $(CELL_LEF) $(SRAM_LEF) --def $(BUILD)/final.def \
+	  --geometry $(CHECKS)/supply_shapes.txt $(foreach net,$(SUPPLY_NETS),$(SIGNOFF_OUT)/ir/$(net).current.csv)
+
+# Clock slew, every corner and mode
+# The netlist and parasitics are those of the sign-off run.
+clock_slew = CORNER=$(1) MODE=$(2) LIBERTY="$(call CORNER_LIBS,$(1))" DESIGN=$(DESIGN) \
+  NETLIST=$(SIGNOFF_OUT)/layout/final.v SPEF=$(SIGNOFF_OUT)/parasitics/$(SIGNOFF_CORNER_$(1)).spef \
+  SDC=constraints/$(2).sdc sta -no_init -exit scripts/check_clock_slew.tcl > $(CHECKS)/clock_slew_$(1)_$(2).log 2>&1 \
+  || status=1; grep "^check_clock_slew" $(CHECKS)/clock_slew_$(1)_$(2).log | tail -n 5;
+
+check-clock-slew:
+	mkdir -p $(CHECKS)
+	@status=0; $(foreach corner,slow typ fast,$(foreach mode,func shift,$(call clock_slew,$(corner),$(mode)))) \
+	  exit $$status
+
+# Tests of the checks on inputs with known faults
+CHECK_TESTS := late_kit tm2 em clock_slew
+
+checks-test:
+	status=0; for test in $(CHECK_TESTS); do \
+	  sh tests/$$test/run.sh $(CHECKS)/test_$$test || status=1; done; exit $$status
