@@ -26,6 +26,9 @@ define layout_stage
 	  > $(LOGS)/$(1).log 2>&1 || { tail -n 30 $(LOGS)/$(1).log; exit 1; }
 endef
 
+# Layout tool on a script of its own: $(1) script, $(2) log; settings go through the environment
+layout_script = $(LAYOUT_TOOL) -exit -threads $(THREADS) $(1) > $(2) 2>&1
+
 # Equivalence of the synthesized netlist and the RTL
 # The checker refuses paths through links and inputs in its own folder, so it runs in the resolved build folder
 # with its inputs one level down. Scan outputs are tied low in the RTL and rewired by the layout, so both sides lose
