@@ -19,7 +19,7 @@ SIGNOFF_CORNER_slow := slow_1p08V_125C
 SIGNOFF_CORNER_typ := typ_1p20V_25C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
 
-.PHONY: late-kit count-banned check-tm2 check-em check-clock-slew check-scan check-xprop checks checks-test
+.PHONY: late-kit count-banned check-tm2 check-em check-clock-slew check-scan check-xprop checks checks-test test-scan
 
 checks: check-tm2 check-em check-clock-slew check-scan check-xprop
 
@@ -60,9 +60,39 @@ check-clock-slew:
 	@status=0; $(foreach corner,slow typ fast,$(foreach mode,func shift,$(call clock_slew,$(corner),$(mode)))) \
 	  exit $$status
 
+# Scan shift
+# Until the final netlist exists, the placed and stitched DEF serves.
+SCAN_INPUT ?= $(firstword $(wildcard $(BUILD)/final.v $(BUILD)/place.def) $(BUILD)/final.v)
+SCAN_LIBERTY := $(firstword $(call CORNER_LIBS,typ))
+
+# $(1) netlist or DEF, $(2) top, $(3) output folder
+scan_shift = python3 scripts/scan_shift_sim.py $(1) --top $(2) --liberty $(SCAN_LIBERTY) \
+  --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --out $(3) && \
+  $(call simulate,scan_shift_tb,$(3)/cells.v $(3)/netlist.v $(3)/scan_shift_tb.sv,,$(3)/simulation.log)
+
+check-scan:
+	$(call scan_shift,$(SCAN_INPUT),$(DESIGN),$(CHECKS)/scan)
+
 # Tests of the checks on inputs with known faults
 CHECK_TESTS := late_kit tm2 em clock_slew
 
-checks-test:
+# $(1) command that must fail, $(2) logs, $(3) expected message
+expect_failure = if { $(1); } > $(firstword $(2)) 2>&1; then echo "$(1): passed on a planted fault"; exit 1; fi; \
+  grep -h "$(3)" $(2) 2>/dev/null | head -n 1 | sed 's/^/failed as expected: /'; \
+  grep -q "$(3)" $(2) 2>/dev/null || { echo "the message '$(3)' is missing from $(2)"; exit 1; }
+
+SCAN_TEST := $(CHECKS)/test_scan
+
+test-scan:
+	rm -rf $(SCAN_TEST)
+	mkdir -p $(SCAN_TEST)
+	$(call scan_shift,tests/scan/tiny_scan.v,tiny_scan,$(SCAN_TEST)/good)
+	python3 tests/scan/break_chain.py cut tests/scan/tiny_scan.v $(SCAN_TEST)/cut.v
+	@$(call expect_failure,$(call scan_shift,$(SCAN_TEST)/cut.v,tiny_scan,$(SCAN_TEST)/cut),$(SCAN_TEST)/cut.log,is broken after)
+	python3 tests/scan/break_chain.py invert tests/scan/tiny_scan.v $(SCAN_TEST)/invert.v
+	@$(call expect_failure,$(call scan_shift,$(SCAN_TEST)/invert.v,tiny_scan,$(SCAN_TEST)/invert),\
+	  $(SCAN_TEST)/invert.log $(SCAN_TEST)/invert/simulation.log,arrived as)
+
+checks-test: test-scan
 	status=0; for test in $(CHECK_TESTS); do \
 	  sh tests/$$test/run.sh $(CHECKS)/test_$$test || status=1; done; exit $$status
