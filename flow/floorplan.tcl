@@ -305,7 +305,7 @@ set scan_pins {}
 foreach in [bit_list scan_in] out [bit_list scan_out] {
     lappend scan_pins $in $out
 }
-set west_share [expr {[llength $scan_pins] / 2}]
+set west_share [expr {2 * ([llength $scan_pins] / 4)}]
 spread_pins [lrange $scan_pins 0 [expr {$west_share - 1}]] north Metal4 [expr {$margin_x + 20.0}] [expr {$control_x0 - 20.0}]
 spread_pins [lrange $scan_pins $west_share end] north Metal4 [expr {$bus_x1 + 20.0}] [expr {$margin_x + $core_width - 20.0}]
 

@@ -10,6 +10,7 @@ foreach {layer adjustment} $::layer_adjustment {
 # First pass inside the region guides, then the scan chains
 global_placement -density $::place_density
 source $::env(PROJECT_DIR)/flow/scan_stitch.tcl
+global_connect
 
 # Guides dropped
 foreach group [$block getGroups] {
@@ -35,4 +36,5 @@ estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 detailed_placement
 improve_placement
+global_connect
 check_placement
