@@ -1,6 +1,6 @@
 # Layout picture for the README
 
-source $::env(PROJECT_DIR)/flow/config.tcl
+source flow/config.tcl
 read_lef $::tech_lef
 read_lef $::cell_lef
 foreach lef $::sram_lef {
