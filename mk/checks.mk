@@ -19,7 +19,8 @@ SIGNOFF_CORNER_slow := slow_1p08V_125C
 SIGNOFF_CORNER_typ := typ_1p20V_25C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
 
-.PHONY: late-kit count-banned check-tm2 check-em check-clock-slew check-scan check-xprop checks checks-test test-scan
+.PHONY: late-kit count-banned check-tm2 check-em check-clock-slew check-scan check-xprop checks
+.PHONY: checks-test test-scan test-xprop
 
 checks: check-tm2 check-em check-clock-slew check-scan check-xprop
 
@@ -73,11 +74,18 @@ scan_shift = python3 scripts/scan_shift_sim.py $(1) --top $(2) --liberty $(SCAN_
 check-scan:
 	$(call scan_shift,$(SCAN_INPUT),$(DESIGN),$(CHECKS)/scan)
 
+# Four-state simulation of the netlist
+XPROP_NETLIST ?= $(firstword $(wildcard $(BUILD)/final.v) $(BUILD)/synth.v)
+
+check-xprop:
+	test -f $(XPROP_NETLIST) || { echo "xprop: FAIL missing $(XPROP_NETLIST)"; exit 1; }
+	$(call simulate,xprop_tb,$(XPROP_NETLIST) scripts/xprop_sim.sv,,$(CHECKS)/xprop/simulation.log)
+
 # Tests of the checks on inputs with known faults
 CHECK_TESTS := late_kit tm2 em clock_slew
 
 # $(1) command that must fail, $(2) logs, $(3) expected message
-expect_failure = if { $(1); } > $(firstword $(2)) 2>&1; then echo "$(1): passed on a planted fault"; exit 1; fi; \
+expect_failure = if { $(1); } > $(firstword $(2)) 2>&1; then echo "passed on a planted fault, see $(2)"; exit 1; fi; \
   grep -h "$(3)" $(2) 2>/dev/null | head -n 1 | sed 's/^/failed as expected: /'; \
   grep -q "$(3)" $(2) 2>/dev/null || { echo "the message '$(3)' is missing from $(2)"; exit 1; }
 
@@ -88,11 +96,22 @@ test-scan:
 	mkdir -p $(SCAN_TEST)
 	$(call scan_shift,tests/scan/tiny_scan.v,tiny_scan,$(SCAN_TEST)/good)
 	python3 tests/scan/break_chain.py cut tests/scan/tiny_scan.v $(SCAN_TEST)/cut.v
-	@$(call expect_failure,$(call scan_shift,$(SCAN_TEST)/cut.v,tiny_scan,$(SCAN_TEST)/cut),$(SCAN_TEST)/cut.log,is broken after)
+	@$(call expect_failure,$(call scan_shift,$(SCAN_TEST)/cut.v,tiny_scan,$(SCAN_TEST)/cut),\
+	  $(SCAN_TEST)/cut.log,is broken after)
 	python3 tests/scan/break_chain.py invert tests/scan/tiny_scan.v $(SCAN_TEST)/invert.v
 	@$(call expect_failure,$(call scan_shift,$(SCAN_TEST)/invert.v,tiny_scan,$(SCAN_TEST)/invert),\
 	  $(SCAN_TEST)/invert.log $(SCAN_TEST)/invert/simulation.log,arrived as)
 
-checks-test: test-scan
+XPROP_TEST := $(CHECKS)/test_xprop
+
+test-xprop: $(XPROP_NETLIST)
+	rm -rf $(XPROP_TEST)
+	mkdir -p $(XPROP_TEST)
+	python3 tests/xprop/cut_reset.py $(XPROP_NETLIST) $(XPROP_TEST)/cut.v
+	@$(call expect_failure,\
+	  $(call simulate,xprop_tb,$(XPROP_TEST)/cut.v scripts/xprop_sim.sv,,$(XPROP_TEST)/simulation.log),\
+	  $(XPROP_TEST)/cut.log $(XPROP_TEST)/simulation.log,control outputs unknown)
+
+checks-test: test-scan test-xprop
 	status=0; for test in $(CHECK_TESTS); do \
 	  sh tests/$$test/run.sh $(CHECKS)/test_$$test || status=1; done; exit $$status

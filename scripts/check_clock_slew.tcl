@@ -75,14 +75,17 @@ foreach pin [get_pins -hierarchical *] {
     foreach {clock limit} $::limits {
         if {$clock in [lmap found [get_property $pin clocks] { get_name $found }] && $slew > $limit} {
             incr over
-            if {$over <= 20} { puts [format "check_clock_slew: %s %.3f ns over %.3f ns (%s)" [get_full_name $pin] $slew $limit $clock] }
+            if {$over <= 20} {
+                puts [format "check_clock_slew: %s %.3f ns over %.3f ns (%s)" [get_full_name $pin] $slew $limit $clock]
+            }
             break
         }
     }
 }
 if {$count == 0} { fail "no clock network pins found" }
 
-set summary [format "%s %s: %d clock pins, worst slew %.3f ns at %s" $::env(CORNER) $::env(MODE) $count $worst $worst_pin]
+set summary [format "%s %s: %d clock pins, worst slew %.3f ns at %s" \
+    $::env(CORNER) $::env(MODE) $count $worst $worst_pin]
 if {![llength $::limits]} {
     puts "check_clock_slew: $summary; the SDC sets no clock-path limit"
 } elseif {$over} {

@@ -225,7 +225,8 @@ def main():
             segments += count
 
     # Vias
-    # A via may carry several segments of the solver's grid, so its current is summed before it is divided among its cuts.
+    # A via may carry several segments of the solver's grid, so its current is summed before it is divided among
+    # its cuts.
     for shapes in vias.values():
         for via in {id(item): item for items in shapes.tiles.values() for _, item in items}.values():
             if via["at"]:

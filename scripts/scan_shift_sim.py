@@ -52,7 +52,8 @@ def read_cells(path):
         for pin in re.finditer(r"pin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{([^{}]*)", body):
             direction = re.search(r"direction\s*:\s*\"?(\w+)", pin.group(2))
             function = re.search(r"function\s*:\s*\"([^\"]*)\"", pin.group(2))
-            pins[pin.group(1)] = (direction.group(1) if direction else "", function.group(1).strip() if function else "")
+            pins[pin.group(1)] = (direction.group(1) if direction else "",
+                                  function.group(1).strip() if function else "")
         cells[match.group(1)] = {"pins": pins, "gate": "clock_gating_integrated_cell" in body,
                                  "latch": re.search(r"\blatch\s*\(", body) is not None}
     return cells
@@ -311,7 +312,7 @@ def main():
         on_chain.update(flops)
         cycles = shift_cycles(elements)
         chains.append((chain, cycles))
-        clocks = sorted({f"{root}{'~' if inverted else ''}" for kind, _, (root, inverted) in elements if kind == "scan"})
+        clocks = sorted({root + "~" * inverted for kind, _, (root, inverted) in elements if kind == "scan"})
         report.append(f"{chain:>5} {len(flops):>7} {len(elements) - len(flops):>8} {cycles:>7}  {' '.join(clocks)}"
                       f"{'  inverted' if inverted else ''}")
     scan_flops = {name for name, master in design.masters.items()
