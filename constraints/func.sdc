@@ -71,9 +71,9 @@ set_input_delay {*}$core -max 1.0 $core_scan_in
 set_input_delay {*}$core -min 0.0 $core_scan_in
 set_output_delay {*}$core -max 1.0 $core_scan_out
 set_output_delay {*}$core -min 0.0 $core_scan_out
-set_input_delay {*}$ring -max 10.0 [get_ports {scan_in[16]}]
+set_input_delay {*}$ring -max 1.0 [get_ports {scan_in[16]}]
 set_input_delay {*}$ring -min 0.0 [get_ports {scan_in[16]}]
-set_output_delay {*}$ring -max 10.0 [get_ports {scan_out[16]}]
+set_output_delay {*}$ring -max 1.0 [get_ports {scan_out[16]}]
 set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[16]}]
 if {[info exists ::env(SDC_SCAN_FREE)]} {
     set_input_delay {*}$core -max 1.0 [get_ports scan_en]
