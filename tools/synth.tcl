@@ -47,6 +47,12 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name == $::clock_gate_cell"
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
+# Synthesis margin
+# The scan flops swapped in after the floorplan cost each path about 0.18 ns, and the estimate misses some wire, so
+# synthesis aims at a tighter setup than sign-off asks for.
+set_clock_uncertainty -setup 0.37 [get_clocks clk]
+set_timing_derate -late -cell_delay 1.10
+
 synthesize -effort high -stages $::env(STAGES_DIR)
 
 write_netlist -flat -paths $out/synth.v
