@@ -33,9 +33,13 @@ proc read_libraries {} {
 # Threads
 set ::threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
+# Cells barred everywhere
+# The bus keeper is never wanted in a core, and clock gates come only from the RTL.
+set ::dont_use {sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1}
+
 # Synthesis
-# Scan flops are kept for the scan swap, and the bus keeper is never wanted in a core.
-set ::dont_use {sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_sdf*}
+# Scan flops are left to the scan swap after the floorplan.
+set ::synth_dont_use [concat $::dont_use {sg13g2_sdf*}]
 set ::clock_gate_cell sg13g2_slgcp_1
 set ::tie_high {sg13g2_tiehi L_HI}
 set ::tie_low {sg13g2_tielo L_LO}
