@@ -8,7 +8,7 @@ set reports $::env(REPORT_DIR)
 set_thread_count $::threads
 
 # Libraries
-read_liberty -dont_use $::dont_use $::lib_files(slow)
+read_liberty -dont_use $::synth_dont_use $::lib_files(slow)
 read_lef -tech $::tech_lef
 read_lef -library $::cell_lef $::sram_lef
 
