@@ -390,6 +390,32 @@ guide rls [unit_cells {rls -1}] [list [list $reset_x1 0 $rls_x1 [expr {$core_hei
     [list $rls_x0 0 $reset_x1 $reset_y0] [list $rls_x0 $reset_y1 $reset_x1 [expr {$core_height - $other_depth}]]]
 
 # Profile stages in the half band that their SRAM's pins face
+# The registers on the SRAM's pins get a strip of their own along the halo, so that the read data, which leaves the
+# SRAM with little of the period left, reaches its register within about 50 um.
+proc sram_registers {sram} {
+    set found {}
+    foreach iterm [$sram getITerms] {
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {$net eq "NULL" || ![regexp {^A_(DOUT|ADDR|DIN|MEN|WEN|REN)} $pin]} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set inst [$other getInst]
+            set other_pin [[$other getMTerm] getName]
+            if {[[$inst getMaster] isSequential] && $other_pin in {D Q}} {
+                lappend found $inst
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
+set port_depth 25.0
+set sram_of [dict create]
+foreach entry $channels {
+    dict set sram_of [lindex $entry 0] [lindex $entry 1]
+}
 for {set channel 0} {$channel < 12} {incr channel} {
     set row [expr {$channel / 2}]
     set column [expr {$channel % 2}]
@@ -402,6 +428,8 @@ for {set channel 0} {$channel < 12} {incr channel} {
         if {$band > 0} {
             set y1 [expr {($y0 + $y1) / 2.0}]
         }
+        set strip [list $x0 $y0 $x1 [expr {$y0 + $sram_halo + $port_depth}]]
+        set y0 [lindex $strip 3]
     } else {
         set band [expr {($row + 1) / 2}]
         set y0 $band_bottom($band)
@@ -409,8 +437,22 @@ for {set channel 0} {$channel < 12} {incr channel} {
         if {$band < 3} {
             set y0 [expr {($y0 + $y1) / 2.0}]
         }
+        set strip [list $x0 [expr {$y1 - $sram_halo - $port_depth}] $x1 $y1]
+        set y1 [lindex $strip 1]
     }
-    guide profile_$channel [unit_cells [list profile $channel]] [list [list $x0 $y0 $x1 $y1]]
+    set port_cells [sram_registers [dict get $sram_of $channel]]
+    set ported [dict create]
+    foreach inst $port_cells {
+        dict set ported $inst 1
+    }
+    set stage_cells {}
+    foreach inst [unit_cells [list profile $channel]] {
+        if {![dict exists $ported $inst]} {
+            lappend stage_cells $inst
+        }
+    }
+    guide sram_port_$channel $port_cells [list $strip]
+    guide profile_$channel $stage_cells [list [list $x0 $y0 $x1 $y1]]
 }
 
 # Pass-through registers along the north and south edges of the corridor

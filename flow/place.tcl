@@ -13,18 +13,25 @@ source $::env(PROJECT_DIR)/flow/scan_stitch.tcl
 global_connect
 
 # Guides dropped
-foreach group [$block getGroups] {
+# The strips of the SRAM port registers stay for the timing-driven pass, which would otherwise pull the read data
+# registers towards their loads and away from the SRAM.
+proc drop_guide {group} {
+    set region [$group getRegion]
     foreach inst [$group getInsts] {
         $group removeInst $inst
     }
     odb::dbGroup_destroy $group
-}
-foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
-
-# Timing-driven pass from there
+foreach group [$block getGroups] {
+    if {![string match sram_port_* [$group getName]]} {
+        drop_guide $group
+    }
+}
 global_placement -incremental -timing_driven -density $::place_density
+foreach group [$block getGroups] {
+    drop_guide $group
+}
 
 # Electrical repair, legal places, setup repair
 estimate_parasitics -placement
