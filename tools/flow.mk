@@ -54,3 +54,9 @@ NETLIST_SIM := -nospecify
 simulate = mkdir -p $(dir $(4)) && { $(SIM_TOOL) sim $(addprefix -v ,$(SIM_MODEL_FILES)) $(2) --top $(1) --seed 1 \
   --timescale 1ns/1ps $(5) $(3) > $(4) 2>&1; status=$$?; echo "$(4):"; tail -n 2 $(4); \
   [ $$status -eq 0 ] && tail -n 1 $(4) | grep -q "BENCH PASS"; }
+
+# Every tool above must be installed
+.PHONY: tool-check
+tool-check:
+	@for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
