@@ -309,11 +309,14 @@ SCENARIOS = [workload, calibration, lanes, bound_zero, bound_tone, restart, core
 
 
 def main():
-    os.makedirs(CASES, exist_ok=True)
+    folder = CASES
+    if len(sys.argv) == 3 and sys.argv[1] == "--out":
+        folder = sys.argv[2]
+    os.makedirs(folder, exist_ok=True)
     for build in SCENARIOS:
         case, windows, scene = build()
         lines, outputs = case.run()
-        path = os.path.join(CASES, case.name + ".vec")
+        path = os.path.join(folder, case.name + ".vec")
         with open(path, "w") as handle:
             handle.write("\n".join(lines) + "\n")
         noise = 10 * math.log10(2 * scene.noise ** 2)

@@ -24,3 +24,56 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and lockup latches are stitched after the first global placement"
+
+# Scan ports. The specification gives no budget for them, so they get a loose one in functional mode, where they
+# are static, and 10 ns at the 40 ns shift clock.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+# In shift mode the functional ports keep their functional budgets.
+[[timing.port]]
+name = ["rx_*", "ref_*", "chirp_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["shift"]
+output_ns = [0.0, 2.8]
+
+[[timing.port]]
+name = ["bus_in_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.1]
+
+[[timing.port]]
+name = ["bus_out_*"]
+modes = ["shift"]
+output_ns = [0.0, 3.1]
+
+[[timing.port]]
+name = ["ring_in_*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["ring_out_*"]
+modes = ["shift"]
+output_ns = [0.0, 16.0]
