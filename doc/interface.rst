@@ -248,7 +248,8 @@ Resets
 
 ``rst_n`` resets the core domain only and ``ring_rst_n`` the ring domain only. Each is synchronized inside the
 block (asynchronous assertion, release after two cycles of its own clock). Each must be held low for at least four
-cycles of its own clock, alone or together.
+``ring_clk`` cycles (160 ns), alone or together, because a reset of one side of a clock-domain crossing must last
+until the other side can no longer be capturing the data that it holds.
 
 ================ =========================================================================================
 Reset            Effect
@@ -264,8 +265,9 @@ alone            on with the copy that it holds until the next ``chirp_start`` a
 Both             The block starts as after power-up.
 ================ =========================================================================================
 
-After a ring reset alone the restart request token returns to its reset value. If it then differs from the token that
-the core last applied, the core performs one RLS restart at the next ``chirp_start``.
+After a ring reset alone the ring side sends no copy to the core until the core has reported its state back once.
+A restart request therefore never appears or disappears through a ring reset, and a request that was pending when
+the ring was reset is dropped.
 
 Scan
 ----
