@@ -4,7 +4,8 @@
 
 module ring_tb;
 
-  localparam int         LANES     = 12;
+  parameter int          LANES     = 12;
+  localparam logic [11:0] LANE_MASK = 12'((1 << LANES) - 1);
   localparam logic [3:0] RING_NODE = 4'd1;
 
   logic        ring_clk = 1'b0;
@@ -103,7 +104,7 @@ module ring_tb;
   task automatic model_reset();
     model_bypass        = 1'b0;
     model_pending       = 1'b0;
-    model_lane_enable   = 12'hFFF;
+    model_lane_enable   = LANE_MASK;
     model_forgetting    = 16'hFF00;
     model_learn_rate    = 16'h8000;
     model_chirp_length  = 9'd256;
@@ -185,7 +186,7 @@ module ring_tb;
             model_bypass    = model_write_data[0];
             restart_request = model_write_data[1] && !model_pending;
           end
-          4'd1: model_lane_enable = model_write_data[11:0];
+          4'd1: model_lane_enable = model_write_data[11:0] & LANE_MASK;
           4'd2: model_forgetting = (model_write_data < 16'hE000) ? 16'hE000 : model_write_data;
           4'd3: model_learn_rate = model_write_data;
           4'd4: model_chirp_length = (model_write_data == 0) ? 9'd1 :
@@ -337,9 +338,9 @@ module ring_tb;
 
     // Writes and read-back, with clamps
     access(1'b1, 4'd1, 16'h0A5F, 2);
-    read_check(4'd1, 16'h0A5F, 1'b0);
+    read_check(4'd1, 16'h0A5F & 16'(LANE_MASK), 1'b0);
     access(1'b1, 4'd1, 16'hFFFF, 2);
-    read_check(4'd1, 16'h0FFF, 1'b0);
+    read_check(4'd1, 16'(LANE_MASK), 1'b0);
     foreach (forgetting_values[i]) begin
       access(1'b1, 4'd2, forgetting_values[i], 3);
       read_check(4'd2, (forgetting_values[i] < 16'hE000) ? 16'hE000 : forgetting_values[i], 1'b0);

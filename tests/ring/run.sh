@@ -35,10 +35,20 @@ for bench in ring_tb crossing_tb bus_tb; do
   echo "build $bench"
   build_bench $bench
 done
+echo "build ring_tb with six lanes"
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --x-initial unique -GLANES=6 \
+  --Mdir "$build/ring_tb_lanes6" --top-module ring_tb $control_rtl tests/ring/ring_tb.sv > "$build/ring_tb_lanes6.build.log" 2>&1
 
 for seed in 1 2 3; do
   run_bench ring_tb $seed
 done
+log="$build/ring_tb_lanes6.log"
+"$build/ring_tb_lanes6/Vring_tb" +seed=4 > "$log" 2>&1 || true
+if ! grep -q '^PASS' "$log" || grep -q -e '^ERROR' -e '^FAIL' "$log"; then
+  echo "FAIL: ring_tb with six lanes (see $log)"
+  exit 1
+fi
+echo "ring_tb with six lanes passed"
 for seed in 1 2 3 4 5 6 7 8 9 10 11 12; do
   run_bench crossing_tb $seed "+merge=$((seed % 2))"
 done
