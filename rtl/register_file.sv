@@ -165,12 +165,14 @@ module register_file #(
     lane_enable_field[LANES-1:0] = lane_enable_q;
   end
 
+  // The pending bit clears one cycle after the returned token changes, so the
+  // token of that cycle is masked to avoid a second restart.
   assign snapshot = {profile_shift_q,
                      chirp_length_q,
                      learn_rate_q,
                      forgetting_q,
                      lane_enable_field,
-                     applied_token ^ restart_pending_q,
+                     applied_token ^ (restart_pending_q && !token_changed),
                      bypass_q};
 
   assign snapshot_valid = status_valid;
