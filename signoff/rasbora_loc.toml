@@ -77,3 +77,28 @@ input_ns = [0.0, 16.0]
 name = ["ring_out_*"]
 modes = ["shift"]
 output_ns = [0.0, 16.0]
+
+# Clock-domain crossings between clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_crossing.request_q", "u_config_crossing.acknowledge_q", "u_status_crossing.request_q",
+        "u_status_crossing.acknowledge_q"]
+reason = "four-phase handshake: request and acknowledge each cross through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_crossing.hold_q", "u_status_crossing.hold_events_q", "u_status_crossing.hold_token_q",
+        "u_status_crossing.hold_cycles_q"]
+reason = "held words, taken only when the synchronized request is high and the acknowledge is low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, each into its own reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in scan mode the reset synchronizers are bypassed, so scan controls every reset directly"
