@@ -135,7 +135,38 @@ proc order_by_gate {records} {
     return $ordered
 }
 
-# Inverted-clock flops at the head, then no synchronizer first stage at the tail
+# Flops with a reset of their own
+# A flop without one has its reset pin tied high. Only a reset flop may end a chain, so that scan_out is known
+# after reset in functional mode.
+proc has_reset {inst} {
+    set reset [$inst findITerm RESET_B]
+    if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+        return 0
+    }
+    set driver [driver_of [$reset getNet]]
+    if {$driver eq ""} {
+        return 0
+    }
+    if {[string match *dbBTerm $driver]} {
+        return 1
+    }
+    return [expr {![string match *tiehi* [[[$driver getInst] getMaster] getName]]}]
+}
+
+# Inverted-clock flops at the head, then a rising-edge reset flop that is no synchronizer first stage at the tail
+proc tail_index {chain rising_only} {
+    for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+        set record [lindex $chain $index]
+        if {$rising_only && [lindex $record 3]} {
+            continue
+        }
+        if {[has_reset [lindex $record 0]] && ![first_stage [lindex $record 0]]} {
+            return $index
+        }
+    }
+    return -1
+}
+
 proc arrange_chain {records} {
     set falling {}
     set rising {}
@@ -147,12 +178,15 @@ proc arrange_chain {records} {
         }
     }
     set chain [concat $falling $rising]
-    for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
-        if {![first_stage [lindex $chain $index 0]]} {
-            break
-        }
+    set index [tail_index $chain 1]
+    if {$index < 0} {
+        set index [tail_index $chain 0]
     }
-    if {$index >= 0 && $index < [llength $chain] - 1} {
+    if {$index < 0} {
+        utl::warn FLW 11 "chain of [llength $chain] flops has no reset flop to end on"
+        return $chain
+    }
+    if {$index < [llength $chain] - 1} {
         set tail [lindex $chain $index]
         set chain [linsert [lreplace $chain $index $index] end $tail]
     }
