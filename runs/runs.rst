@@ -1,0 +1,14 @@
+Runs
+====
+
+One row per run that reached a stage at full size. Figures at the slow corner for setup and the fast corner for hold,
+as the flow reports them at that stage. Each run's record is named in the last column.
+
+============ ========== ============ ======= ========= ========= ========== ========= ============ =====================
+Date         Commit     Stage        WNS ns  TNS ns    Hold ns   Overflow   DRC       Area mm2     Record
+============ ========== ============ ======= ========= ========= ========== ========= ============ =====================
+2026-12-24   b0cc09a    synthesis    n/a     n/a       n/a       n/a        n/a       2.212 cells  synth_first.rst
+2026-12-24   5fd9521    placement    +0.066  0         +0.35 [1] none [2]   not run   2.556 cells  place_first.rst
+============ ========== ============ ======= ========= ========= ========== ========= ============ =====================
+
+[1] Run 8 of the placement record, ideal clocks. [2] Congestion estimate of the placer, no global route.
