@@ -28,7 +28,7 @@ comma := ,
 include tools/flow.mk
 include mk/checks.mk
 
-.PHONY: all synth floorplan place cts route equiv early picture signoff bench lanes6 clean FORCE
+.PHONY: all synth floorplan place cts route final gds views equiv early picture signoff bench lanes6 clean FORCE
 .PHONY: check-floorplan check-cases
 all: place
 
@@ -79,7 +79,7 @@ $(BUILD)/place.odb: $(BUILD)/place.sum
 place: $(BUILD)/place.odb
 
 # Clock tree and routing
-CTS_SCRIPTS := flow/cts.tcl
+CTS_SCRIPTS := flow/cts.tcl flow/report_clocks.tcl
 ROUTE_SCRIPTS := flow/route.tcl
 
 $(BUILD)/cts.sum: $(BUILD)/place.odb FORCE
@@ -96,6 +96,54 @@ $(BUILD)/route.odb: $(BUILD)/route.sum
 
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
+
+# Final database and netlist
+FINAL_SCRIPTS := flow/final.tcl
+
+$(BUILD)/final.sum: $(BUILD)/route.odb FORCE
+	@$(call stamp,$< $(FINAL_SCRIPTS) flow/stage.tcl flow/config.tcl $(SDC_FUNC) tools/flow.mk,$(THREADS))
+
+$(BUILD)/final.odb: $(BUILD)/final.sum
+	$(call layout_stage,final,$(FINAL_SCRIPTS),$(BUILD)/route.odb)
+
+final: $(BUILD)/final.odb
+
+# GDS, merged from the kit's cell and SRAM layouts
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+SRAM_MASTER := $(call flow_setting,$$::sram_master)
+LAYOUT_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(KIT)/libs.ref/sg13g2_sram/gds/$(SRAM_MASTER).gds
+
+$(BUILD)/gds.sum: $(BUILD)/final.odb FORCE
+	@$(call stamp,$(BUILD)/final.def flow/gds.py $(LAYOUT_FILES),)
+
+$(BUILD)/final.gds: $(BUILD)/gds.sum
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(BUILD)/final.def --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) \
+	  --gds $(LAYOUT_FILES) --map $(PLATFORM_DIR)/sg13g2.map --top $(DESIGN) --out $@ > $(LOGS)/gds.log 2>&1 \
+	  || { tail -n 20 $(LOGS)/gds.log; exit 1; }
+	cat $(LOGS)/gds.log
+
+gds: $(BUILD)/final.gds
+
+# Hand-off views: abstract, timing models, parasitics, netlist and constraints
+# The timing models come from a copy of the functional constraints without driving cells, which would otherwise be
+# counted into every arc of the model.
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow typ fast
+
+$(BUILD)/views.sum: $(BUILD)/final.odb FORCE
+	@$(call stamp,$< flow/views.tcl flow/config.tcl $(SDC_FUNC) $(SDC_SHIFT) tools/flow.mk,$(VIEW_CORNERS))
+
+$(VIEWS)/$(DESIGN).lef: $(BUILD)/views.sum
+	mkdir -p $(VIEWS) $(REPORTS)/views $(LOGS)
+	grep -v '^set_driving_cell' $(SDC_FUNC) > $(VIEWS)/views.sdc
+	$(foreach corner,$(VIEW_CORNERS),$(foreach step,timing model,DESIGN=$(DESIGN) CORNER=$(corner) VIEW_STEP=$(step) \
+	  INPUT_DB=$(BUILD)/final.odb VIEW_DIR=$(VIEWS) REPORT_DIR=$(REPORTS)/views SDC_FILE=$(SDC_FUNC) \
+	  VIEW_SDC=$(VIEWS)/views.sdc THREADS=$(THREADS) $(call layout_script,flow/views.tcl,$(LOGS)/views_$(corner)_$(step).log) \
+	  || { tail -n 20 $(LOGS)/views_$(corner)_$(step).log; exit 1; };))
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS)/
+	cat $(REPORTS)/views/timing_*.rpt
+
+views: $(VIEWS)/$(DESIGN).lef
 
 # Floorplan and scan targets of the placed design
 check-floorplan: $(BUILD)/place.odb
@@ -126,15 +174,19 @@ early: $(BUILD)/synth.v
 	signoff run signoff/$(DESIGN).toml --early $(EARLY_INPUT)
 
 # Layout picture
-PICTURE_DEF = $(lastword $(wildcard $(BUILD)/floorplan.def $(BUILD)/place.def $(BUILD)/cts.def $(BUILD)/route.def))
+PICTURE_DEF = $(lastword $(wildcard $(BUILD)/floorplan.def $(BUILD)/place.def $(BUILD)/cts.def $(BUILD)/route.def \
+  $(BUILD)/final.def))
 
 picture:
 	mkdir -p $(REPORTS)/picture
 	DEF_FILE=$(PICTURE_DEF) IMAGE_FILE=$(REPORTS)/picture/$(DESIGN).png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
-signoff:
-	signoff run signoff/$(DESIGN).toml
+# Sign-off of the rebuilt layout, then the project's checks
+# The sign-off run empties its output folder when it starts, so the checks that read it come after it. Both run
+# even if the other fails.
+signoff: $(BUILD)/final.gds
+	status=0; signoff run signoff/$(DESIGN).toml || status=1; $(MAKE) checks || status=1; exit $$status
 
 # Testbench, one simulation for each run of the sign-off bench
 BENCH_TOP := $(call json,d["bench"]["top"])
