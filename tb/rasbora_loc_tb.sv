@@ -17,7 +17,7 @@ package rasbora_loc_vectors;
     logic [31:0] reference;
     logic [383:0] rx_words;
     logic [383:0] expect_words;
-    bit issued;
+    bit sent_early;
   endclass
 
   class VectorFile;
@@ -1019,7 +1019,7 @@ module rasbora_loc_tb;
         "C": begin
         end
         "W": begin
-          if (!item.issued) begin
+          if (!item.sent_early) begin
             ring_write_beside(item.address, item.value);
           end
         end
@@ -1041,7 +1041,7 @@ module rasbora_loc_tb;
             for (int j = i + 1; j < ahead; j++) begin
               if (file.items[j].kind == "W") begin
                 ring_write_beside(file.items[j].address, file.items[j].value);
-                file.items[j].issued = 1'b1;
+                file.items[j].sent_early = 1'b1;
               end
             end
             wait_ring_settled(APPLY_CYCLES);
@@ -1089,7 +1089,7 @@ module rasbora_loc_tb;
     drain();
     wait_ring_settled(0);
     foreach (file.items[i]) begin
-      file.items[i].issued = 1'b0;
+      file.items[i].sent_early = 1'b0;
     end
     if (outputs_checked == checked_before) begin
       fail("no output compared");
