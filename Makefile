@@ -186,7 +186,7 @@ picture:
 # The sign-off run empties its output folder when it starts, so the checks that read it come after it. Both run
 # even if the other fails.
 signoff: $(BUILD)/final.gds
-	status=0; signoff run signoff/$(DESIGN).toml || status=1; $(MAKE) checks || status=1; exit $$status
+	status=0; signoff run signoff/$(DESIGN).toml || status=1; $(MAKE) -k checks || status=1; exit $$status
 
 # Testbench, one simulation for each run of the sign-off bench
 BENCH_TOP := $(call json,d["bench"]["top"])
