@@ -58,7 +58,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=calibration",
+      "+test=ring",
+      "+test=lanes",
+      "+test=bound",
+      "+test=restart",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=reset_min",
+      "+test=bus",
+      "+test=errors"
     ]
   },
   "spec": "doc/plan.rst",
