@@ -1,0 +1,133 @@
+Verification
+============
+
+The design is checked at three levels: unit benches of the RLS engine, the data path and the ring side against the
+model's rules, the self-checking top-level testbench that the sign-off tool runs, and the project's own checks of the
+netlist and layout (scan shift, four-state simulation, TopMetal2, electromigration, clock slew), which the
+specification describes under Project checks.
+
+Top-level testbench
+-------------------
+
+The top-level testbench (``tb/rasbora_loc_tb.sv``, module ``rasbora_loc_tb``) checks ``rasbora_loc`` at its ports
+only, from the interface document and the specification. It was written without reading the RTL. Each run is chosen
+with ``+test=NAME`` and takes ``+period_ns`` for ``clk`` (``ring_clk`` runs at 40 ns with a phase drawn from
+``+seed``). A run ends with ``BENCH PASS`` or with ``BENCH FAIL`` and ``$error``, and a watchdog ends a run that hangs.
+Only the workload run prints figures.
+
+How it checks
+~~~~~~~~~~~~~
+
+Expected outputs come from the model. ``model/make_cases.py`` writes one vector file per scenario into
+``tests/cases/``, and the bench replays it: ``C`` lines are written over the ring while the core is held in reset,
+``S`` lines are driven as accepted samples with their ``chirp_start`` and ``chirp_cal``, ``W`` lines are written
+beside the traffic, and ``R`` and ``Q`` become a core reset or a ring reset in mid-traffic. Register writes are
+settled two samples ahead of the ``chirp_start`` that applies them, so the samples around that strobe still come at
+the normal spacing. This matters for the restart case, where the restart must land while an RLS update is running.
+
+The bench is built from a few parts that run all the time:
+
+* The sample driver keeps the spacing of 16 cycles and passes a tag with each sample that tells the scoreboard which
+  channels must give an output and what it must be.
+* The scoreboard keeps one queue per channel. Every ``out_valid`` is matched in order against the queue and compared
+  bit for bit. An output with an empty queue fails, and so does a sample whose output does not come in time. The
+  latency of each channel must stay the same for every sample, and it must not exceed 14 cycles.
+* The ring monitor predicts every word that the block forwards one ``ring_clk`` cycle later, with read data, done
+  and error filled in for frames of node 1. It keeps a copy of the registers, applies the clamps on writes, and
+  returns them to their reset values on a ring reset. Read bits that depend on core timing (the restart request,
+  ``status`` and ``update_cycles``) are left to the tests.
+* The bus checker drives random traffic on the pass-through bus in every run and compares ``bus_out_*`` with
+  ``bus_in_*`` two cycles earlier. Valid and last must be low while ``rst_n`` is low and until two cycles after the
+  synchronized release.
+* ``status`` is read after each scenario. The flags must be exactly those named on the vector file's last status
+  line plus those that the bench caused on purpose (spacing, alignment, dropped).
+
+Some cases need traffic that no vector file holds, such as the lane enable that meets the configuration copy. For
+these the bench sends a zero reference. After four such samples every tap is zero, so the estimate is zero and each
+output is the channel sample less its profile bin. The bench keeps its own copy of the profiles for this, including
+the leaky average of calibration chirps. In bypass the output is the input.
+
+Inputs change 1 ns after a clock edge and resets a quarter period after one, so every edge sees settled levels in
+both the two-state and the four-state simulator.
+
+Runs
+~~~~
+
+======== ======================================================= ======================================================= ==========
+Run      What it covers                                          What it checks                                          Review
+======== ======================================================= ======================================================= ==========
+workload All twelve channels and the reference at one sample     Every output against ``workload.vec``, status, and the  5, 10, 15
+         every 16 cycles for the whole run, calibration chirps   figures ``cycles_per_sample``, ``latency_cycles`` and
+         with the reference off, then normal chirps, with        ``update_cycles`` (read over the ring after the
+         random traffic on the bus                               traffic). It gives the activity for power.
+calibr-  ``calibration.vec``: noisy input at profile_shift 8,    Outputs, status                                         3, 4, 13
+ation    chirp lengths 1 and 2, ``chirp_start`` with the first
+         sample. Half of the strobes are sent up to three
+         cycles early, some after a strobe with the other
+         ``chirp_cal``
+ring     Reset values of all registers, writes with clamps,      Every forwarded word, done and error, read-back         7, S5
+         unused bits, read-only and unknown addresses, frames    values, the restart request bit, status flags set by
+         for the other 15 nodes, data words without a header,    core events and cleared one at a time
+         words after data1, frames cut by a new start in each
+         word, gaps, frames cut by a ring reset after each word,
+         a frame sent in each of the first three cycles after a
+         ring reset (only the third is taken), restart request
+         merge, write one to clear
+lanes    ``lanes.vec``: enables and disables at ``chirp_start``  Outputs and status. In the sweep, the outputs of the     6, 14, S4
+         in mid-traffic, bypass. Then twelve trials that enable  lane must start or stop exactly once, at a sample
+         or disable one lane while ``chirp_start`` is held high  boundary, with the right data from the first sample on
+         in every cycle, so that the new copy applies in the
+         cycle it arrives, with random sample spacing, after a
+         calibration at chirp length 1; bypass on and off
+bound    ``bound_zero.vec`` and ``bound_tone.vec`` at lambda     Outputs, including the cancelling after the coupling    2, S1, S2
+         0.875 until the bound acts, then a coupling change      change, and ``status.rls_bound``
+restart  ``restart.vec``: restarts applied at an odd and an      Outputs, status, then the restart request bit: reads    S3, S4
+         even sample while an update runs, and two requests      one until a ``chirp_start`` applies it, a second
+         that merge                                              request while one is pending changes nothing
+core_    ``core_reset.vec``: non-default registers, ``rst_n``    Outputs from the first accepted sample after the reset, 1, 3
+reset    alone a few cycles after a sample, so that outputs are  no ``out_valid`` during the reset, the lost outputs,
+         in flight. A sample and a ring read in the first cycle  ``status.dropped``, the ring read
+         after the release
+ring_    ``ring_reset.vec``: non-default registers,              Outputs (reset values apply at the next                 7
+reset    ``ring_rst_n`` alone beside the traffic, and a read in  ``chirp_start``), the read returns the reset value with
+         the first ring cycle in which the slave takes words     done
+reset_   Both resets together at their minimum length from a     Register reset values, outputs of the replayed vectors, 1, S3
+min      random point in the traffic; ``rst_n`` alone at its     outputs of the generated traffic with the current
+         minimum length, 0 to 31 cycles after a write, stepped   register values, a status event after the last ring
+         across a configuration copy; ``ring_rst_n`` alone at    reset
+         its minimum length, stepped across a status copy
+bus      Random valid, last and data in every cycle, eight core  Two-cycle latency, no transfer from a valid that        none
+         resets of random length in mid-traffic                  arrives during reset, valid low until two cycles after
+                                                                 the synchronized release
+errors   Samples during the profile clear after ``rst_n``,       ``status.dropped``, ``spacing`` and ``alignment`` set   S3
+         ``errors.vec`` with missing channel words, reference    and then cleared one flag at a time, outputs of the
+         words 2 to 15 cycles after an accepted one, channel     accepted samples
+         words without a reference, references a cycle late
+======== ======================================================= ======================================================= ==========
+
+The six-lane build is checked outside this bench, since the sign-off bench must not override parameters.
+``tests/lanes6/run.sh`` builds ``rasbora_loc`` with ``LANES`` = 6 inside ``tests/lanes6/lanes6_tb.sv`` and replays
+``workload.vec`` at one sample every 32 cycles. It compares every output with the vector file and prints the latency
+of each channel (review row 5).
+
+What is not checked
+~~~~~~~~~~~~~~~~~~~
+
+* No vector file names a bound on the residual error, so the bench compares outputs bit for bit and checks no
+  residual figure. The model reports residuals when it writes the files.
+* The scan ports are tied off. Scan shift is covered by the project's own shift simulation.
+* ``out_data`` is not checked while ``out_valid`` is low, because the interface leaves it undefined there.
+
+Unit benches
+------------
+
+================================= ==================================================================================
+Bench                             What it checks
+================================= ==================================================================================
+``tests/rls/run.sh``              Every gain vector and bound event of the RLS engine against the model, with
+                                  restarts in every cycle of an update, discarded updates and reloads (11 seeds)
+``tests/unit/run_datapath.sh``    The data path against the arithmetic rules at 12 and 6 lanes: calibration,
+                                  chirp lengths 1 and 2, saturation, enables, missing samples, resets and restarts
+``tests/ring/run.sh``             Ring framing, registers and both crossings at random clock ratios with resets of
+                                  either side at the minimum length, the pass-through bus, a four-state run
+================================= ==================================================================================
