@@ -84,14 +84,14 @@ bound    ``bound_zero.vec`` and ``bound_tone.vec`` at lambda     Outputs, includ
 restart  ``restart.vec``: restarts applied at an odd and an      Outputs, status, then the restart request bit: reads    S3, S4
          even sample while an update runs, and two requests      one until a ``chirp_start`` applies it, a second
          that merge                                              request while one is pending changes nothing
-core_    ``core_reset.vec``: non-default registers, ``rst_n``    Outputs from the first accepted sample after the reset, 1, 3
+core\_   ``core_reset.vec``: non-default registers, ``rst_n``    Outputs from the first accepted sample after the reset, 1, 3
 reset    alone a few cycles after a sample, so that outputs are  no ``out_valid`` during the reset, the lost outputs,
          in flight. A sample and a ring read in the first cycle  ``status.dropped``, the ring read
          after the release
-ring_    ``ring_reset.vec``: non-default registers,              Outputs (reset values apply at the next                 7
+ring\_   ``ring_reset.vec``: non-default registers,              Outputs (reset values apply at the next                 7
 reset    ``ring_rst_n`` alone beside the traffic, and a read in  ``chirp_start``), the read returns the reset value with
          the first ring cycle in which the slave takes words     done
-reset_   Both resets together at their minimum length from a     Register reset values, outputs of the replayed vectors, 1, S3
+reset\_  Both resets together at their minimum length from a     Register reset values, outputs of the replayed vectors, 1, S3
 min      random point in the traffic; ``rst_n`` alone at its     outputs of the generated traffic with the current
          minimum length, 0 to 31 cycles after a write, stepped   register values, a status event after the last ring
          across a configuration copy; ``ring_rst_n`` alone at    reset
