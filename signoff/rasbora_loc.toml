@@ -102,3 +102,9 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "in scan mode the reset synchronizers are bypassed, so scan controls every reset directly"
+
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between clock gates on a scan chain, open while the clock of the flop before them is low"
