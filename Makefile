@@ -29,7 +29,7 @@ include tools/flow.mk
 include mk/checks.mk
 
 .PHONY: all synth floorplan place cts route final gds views equiv early picture signoff bench lanes6 clean FORCE
-.PHONY: check-floorplan check-cases
+.PHONY: check-floorplan check-cases check-route
 all: place
 
 # Stamps
@@ -206,3 +206,9 @@ lanes6:
 
 clean:
 	rm -rf "$$(readlink -m $(BUILD))"
+
+# Routed layout: no router violation or negative slack that the pending list does not name
+check-route: $(VIEWS)/$(DESIGN).lef
+	python3 scripts/check_route.py $(REPORTS)/route/drc.rpt $(REPORTS)/route/route_summary.rpt \
+	  $(REPORTS)/views/timing_ signoff/pending
+	sh tests/check_route/run.sh
