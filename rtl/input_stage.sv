@@ -84,6 +84,7 @@ module input_stage #(
   logic [5:0]       since_q;
   logic [1:0]       index_q;
   logic [LANES-1:0] enable_last_q;
+  logic [LANES-1:0] enable_before_q;
 
   // acceptance
   logic spacing_ok;
@@ -155,11 +156,13 @@ module input_stage #(
       index_q <= 2'd0;
       next_pos_q <= 8'd0;
       enable_last_q <= '0;
+      enable_before_q <= '0;
     end else if (accept) begin
       since_q <= 6'd1;
       index_q <= index_q + 2'd1;
       next_pos_q <= following;
       enable_last_q <= lane_enable;
+      enable_before_q <= enable_last_q;
     end else if (since_q != '1) begin
       since_q <= since_q + 6'd1;
     end
@@ -249,9 +252,12 @@ module input_stage #(
 
   // Lane gates open for a received enable before it is applied, so that an enable at chirp_start finds the
   // lane clocked, and stay open for 48 cycles after the last sample of an enabled lane, which covers the weight
-  // changes that an even slot leaves in flight.
+  // changes that an even slot leaves in flight. A lane that was enabled at the previous sample also takes the
+  // bundle of the sample that disables it. Without that edge its canceller keeps the old enable, and a received
+  // enable that opens the gate in the middle of a later slot gives an output from stale data.
   assign lane_clock_enable = {LANES{clearing_q}} | config_received[2 +: LANES] | applied_q[2 +: LANES]
-                           | (enable_last_q & {LANES{since_q < 6'd48}});
+                           | (enable_last_q & {LANES{since_q < 6'd48}})
+                           | (enable_before_q & {LANES{sample_valid_q}});
 
   assign port_rx_valid = rx_valid_q;
   assign port_rx_data = rx_data_q;

@@ -195,6 +195,9 @@ def make(scenario, path, seed, samples, lanes):
         lines += ["C 3 ffff", "C 2 e000"]
     elif scenario == "lanes":
         lines += ["C 1 %x" % (0x5A5 & ((1 << lanes) - 1))]
+    elif scenario == "switch":
+        length = 1
+        lines += ["C 4 1", "C 5 2"]
     elif mixed:
         length = 5
         lines += ["C 4 5", "C 5 3", "C 3 a000"]
@@ -252,6 +255,15 @@ def make(scenario, path, seed, samples, lanes):
                 gap = rng.randint(1, spacing - 1)
             if rng.random() < 0.1:
                 mask = rng.randint(0, 0xFFF)
+        if scenario == "switch":
+            start = 1
+            cal = 1 if n < 8 else 0
+            gap = spacing + n % 7
+            trial, step = divmod(n - 8, 12)
+            if n >= 8 and step in (0, 6):
+                full = (1 << lanes) - 1
+                lane = (trial * 5) % lanes
+                lines.append("B 1 %x" % (full ^ (1 << lane) if step == 0 else full))
         restart_age += 1
         amplitude = 30000 if scenario == "saturate" else 12000
         reference = (rng.randint(-amplitude, amplitude), rng.randint(-amplitude, amplitude))
@@ -284,6 +296,9 @@ def compare(stimulus_path, log_path, lanes, latency):
     spacing = 16 * (12 // lanes)
     log = [line.split() for line in open(log_path)]
     strobes = [(fields[0], int(fields[1])) for fields in log if fields[0] in "IKAR"]
+    arrivals = [int(fields[1]) for fields in log if fields[0] == "G"]
+    beside = []
+    previous = 0
     seen = {}
     events = {0: [], 1: [], 2: []}
     for fields in log:
@@ -309,7 +324,21 @@ def compare(stimulus_path, log_path, lanes, latency):
                 block.apply()
                 block.applied_token = block.token_request
             continue
+        if fields[0] == "B":
+            arrival = min([when for when in arrivals if when > previous], default=None)
+            if arrival is None:
+                failures += 1
+                print("no copy arrived after the write beside sample %d" % block.index)
+            else:
+                arrivals.remove(arrival)
+                beside.append((arrival, int(fields[1], 16), int(fields[2], 16)))
+            continue
         kind, cycle = strobes.pop(0)
+        previous = cycle
+        # a copy that arrives by the cycle after the strobe is the one its chirp_start applies
+        while beside and beside[0][0] <= cycle + 1:
+            _, address, value = beside.pop(0)
+            block.write(address, value)
         if fields[0] == "R":
             block.core_reset()
             last = None

@@ -78,6 +78,16 @@ module datapath_tb #(
     end
   end
 
+  // arrival of every new configuration copy in the core
+  logic [58:0] received_last = '0;
+
+  always @(negedge clk) begin
+    if (log_file != 0 && dut.config_received != received_last) begin
+      $fdisplay(log_file, "G %0d", cycle);
+      received_last = dut.config_received;
+    end
+  end
+
   task automatic ring_write(input logic [3:0] address, input logic [15:0] value);
     logic [15:0] words [3];
     words[0] = {1'b1, 4'd1, 7'd0, address};
@@ -135,6 +145,12 @@ module datapath_tb #(
         if (core_released) begin
           repeat (2000) @(negedge clk);
         end
+      end else if (kind == "B") begin
+        // write beside the traffic, so that the copy reaches the core at any point of a sample slot
+        count = $fscanf(stimulus, "%h %h", address, value);
+        fork
+          ring_write(address[3:0], value[15:0]);
+        join_none
       end else if (kind == "R") begin
         // core reset alone, once the outputs of the last sample are out
         repeat (40) @(negedge clk);

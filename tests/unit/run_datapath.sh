@@ -15,7 +15,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module da
   "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" > build.log 2>&1 \
   || { tail -20 build.log; exit 1; }
 status=0
-for scenario in basic calibration short saturate lanes mixed; do
+for scenario in basic calibration short saturate lanes mixed switch; do
   python3 "$root/tests/unit/datapath_check.py" make $scenario $scenario.stim --lanes $lanes --seed 3
   ./obj_dir/datapath_tb +stimulus=$scenario.stim +log=$scenario.log +verilator+rand+reset+2 +verilator+seed+7 > $scenario.out 2>&1
   printf '%-12s ' $scenario
