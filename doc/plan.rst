@@ -468,6 +468,10 @@ A lane's enable is high while any of these holds:
 * the applied configuration enables the lane;
 * the lane was enabled at the last accepted sample and fewer than 48 cycles have passed since, which covers the weight
   changes that an even slot leaves in flight.
+* the settings of a sample are reaching the lanes in this cycle and the lane was enabled at the sample before, so
+  that a lane always sees the sample that disables it. Without this, a copy that re-enables the lane while such a
+  sample is in flight opened the gate halfway through it, and the lane gave a stale output for a sample of a
+  disabled lane.
 
 Register ring, registers and clock crossings
 --------------------------------------------
