@@ -9,6 +9,9 @@ Date         Commit     Stage        WNS ns  TNS ns    Hold ns   Overflow   DRC 
 ============ ========== ============ ======= ========= ========= ========== ========= ============ =====================
 2026-12-24   b0cc09a    synthesis    n/a     n/a       n/a       n/a        n/a       2.212 cells  synth_first.rst
 2026-12-24   5fd9521    placement    +0.066  0         +0.35 [1] none [2]   not run   2.556 cells  place_first.rst
+2026-12-24   97caaef    sign-off     +0.029  0         +0.071    none [3]   0 [4]     2.704 cells  route_first.rst
 ============ ========== ============ ======= ========= ========= ========== ========= ============ =====================
 
 [1] Run 8 of the placement record, ideal clocks. [2] Congestion estimate of the placer, no global route.
+[3] No gcell edge short of tracks at global route. [4] Router and KLayout DRC of the sign-off run, whose figures
+fill the row.
