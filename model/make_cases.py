@@ -179,7 +179,15 @@ def calibration():
         case.sample(scene, chirp_start=n == 0, calibration=n < 150)
     for n in range(60):
         case.sample(scene, chirp_start=n % 2 == 0, calibration=False)
-    return case, [("first 50", 0, 50), ("last 60", 600, 660)], scene
+
+    # long chirps, so that bins 128 to 255 are written and then read
+    case.write("chirp_length", 0x0101)
+    case.write("profile_shift", 2)
+    for n in range(256):
+        case.sample(scene, chirp_start=n == 0, calibration=True)
+    for n in range(256):
+        case.sample(scene, chirp_start=n == 0, calibration=False)
+    return case, [("first 50", 0, 50), ("last 60", 600, 660), ("long chirp", 916, 1172)], scene
 
 
 def lanes():
@@ -250,7 +258,21 @@ def restart():
     case.write("control", 2)
     for n in range(200):
         case.sample(scene, chirp_start=n % 101 == 0)
-    return case, [("before", 250, 300), ("after first", 300, 340), ("last 50", 652, 702)], scene
+
+    # A third restart leaves the applied token at one. The registers go back to their reset values, so a ring reset
+    # changes no setting, and the chirp_start in every sample after it must not restart the RLS again.
+    case.write("control", 2)
+    case.write("forgetting", 0xFF00)
+    case.write("chirp_length", 256)
+    for n in range(150):
+        case.sample(scene, chirp_start=n == 0)
+    case.ring_reset()
+    for n in range(40):
+        case.sample(scene, chirp_start=True)
+    for n in range(60):
+        case.sample(scene, chirp_start=False)
+    return case, [("before", 250, 300), ("after first", 300, 340), ("last 50", 652, 702),
+                  ("after the ring reset", 852, 952)], scene
 
 
 def core_reset():
@@ -305,7 +327,26 @@ def errors():
     return case, [("first 40", 0, 40), ("last 100", 300, 400)], scene
 
 
-SCENARIOS = [workload, calibration, lanes, bound_zero, bound_tone, restart, core_reset, ring_reset, errors]
+def weights():
+    case = Case("weights", "Coupling gains near 7 on a small reference, so that the weights approach their limit "
+                           "of 8, and gains of 9.5 on channels 10 and 11, whose weights saturate")
+    scene = Scene(21, amplitude=0.03, profile=0.0)
+    for channel in range(CHANNELS):
+        taps = [complex(6.6 + 0.08 * channel, 6.9 - 0.05 * channel), complex(-0.5, 7.3 - 0.06 * channel),
+                complex(0.3 * (channel % 3), -0.4), 0j]
+        if channel >= 10:
+            taps[0] = complex(9.5, 2.0)
+            taps[2] = complex(-9.5, -1.0 if channel == 10 else 9.5)
+        scene.filters[channel] = taps
+    case.config("forgetting", 0xF800)
+    case.config("learn_rate", 0xFFFF)
+    case.config("chirp_length", 250)
+    for n in range(500):
+        case.sample(scene, chirp_start=n % 250 == 0)
+    return case, [("first 50", 0, 50), ("last 100", 400, 500)], scene
+
+
+SCENARIOS = [workload, calibration, lanes, bound_zero, bound_tone, weights, restart, core_reset, ring_reset, errors]
 
 
 def main():

@@ -462,6 +462,7 @@ module rasbora_loc_tb;
   // ---------------------------------------------------------------------------------------------------------------
 
   int spacing = MIN_SPACING;
+  bit wide_spacing = 1'b0;
   longint last_accept_cycle = -100000;
   int sample_number = 0;
 
@@ -499,6 +500,9 @@ module rasbora_loc_tb;
   task automatic drive_sample(logic [31:0] reference, logic [11:0] rx_mask, logic [383:0] rx_words, bit start,
                               bit cal, logic [11:0] out_mask, logic [11:0] optional_mask, logic [383:0] expect_words,
                               bit check);
+    if (wide_spacing) begin
+      spacing = $urandom_range(3 * MIN_SPACING, 2 * MIN_SPACING);
+    end
     while (cycle - last_accept_cycle < spacing) begin
       next_cycle();
     end
@@ -606,6 +610,12 @@ module rasbora_loc_tb;
       ADDR_UPDATE_CYCLES: return 16'hFFC0;
       default: return 16'hFFFF;
     endcase
+  endfunction
+
+  function automatic bit shadow_at_reset();
+    return shadow[ADDR_CONTROL][0] == 1'b0 && shadow[ADDR_LANE_ENABLE] == 16'h0FFF && shadow[ADDR_FORGETTING] == 16'hFF00
+           && shadow[ADDR_LEARN_RATE] == 16'h8000 && shadow[ADDR_CHIRP_LENGTH] == 16'd256
+           && shadow[ADDR_PROFILE_SHIFT] == 16'd4;
   endfunction
 
   function automatic void apply_shadow();
@@ -980,9 +990,13 @@ module rasbora_loc_tb;
     wait_ready();
   endtask
 
-  // ring reset beside the traffic, with a read in the first accepted ring cycle after it
-  task automatic ring_reset_beside();
-    ring_pending++;
+  // Ring reset beside the traffic, with a read in the first accepted ring cycle after it. When the registers already
+  // hold their reset values the reset changes no setting, so the next chirp_start is not held back. It then meets
+  // the first copies that the ring side sends after the reset.
+  task automatic ring_reset_beside(bit settings_kept);
+    if (!settings_kept) begin
+      ring_pending++;
+    end
     fork
       begin
         automatic logic [15:0] back0;
@@ -998,8 +1012,10 @@ module rasbora_loc_tb;
           fail("read in the first ring cycle after the ring reset");
         end
         ring_release();
-        ring_settled_cycle = cycle;
-        ring_pending--;
+        if (!settings_kept) begin
+          ring_settled_cycle = cycle;
+          ring_pending--;
+        end
       end
     join_none
   endtask
@@ -1028,7 +1044,7 @@ module rasbora_loc_tb;
         end
         "Q": begin
           wait_ring_settled(0);
-          ring_reset_beside();
+          ring_reset_beside(shadow_at_reset());
         end
         "S": begin
 
@@ -1254,6 +1270,10 @@ module rasbora_loc_tb;
     start_block(file);
     play_vectors(file, 0, 1 << 30);
     status_after_vectors(file, STATUS_RLS_BOUND, "single tone");
+    file = load_vectors("weights");
+    start_block(file);
+    play_vectors(file, 0, 1 << 30);
+    status_after_vectors(file, '0, "weight limit");
   endtask
 
   task automatic run_restart();
@@ -1289,7 +1309,10 @@ module rasbora_loc_tb;
     VectorFile file;
     file = load_vectors("ring_reset");
     start_block(file);
+    wide_spacing = 1'b1;
     play_vectors(file, 0, 1 << 30);
+    wide_spacing = 1'b0;
+    spacing = MIN_SPACING;
     status_after_vectors(file, '0, "ring reset");
   endtask
 
@@ -1409,6 +1432,11 @@ module rasbora_loc_tb;
     end
   endtask
 
+  localparam logic [15:0] LENGTH_WRITTEN [10] = '{16'd0, 16'd1, 16'd2, 16'd128, 16'd255, 16'd256, 16'd257, 16'h01FF,
+                                                  16'h0200, 16'hFFFF};
+  localparam logic [15:0] LENGTH_STORED [10] = '{16'd1, 16'd1, 16'd2, 16'd128, 16'd255, 16'd256, 16'd256, 16'd256,
+                                                 16'd256, 16'd256};
+
   task automatic run_ring();
     ring_word_t last_word;
     logic [15:0] value;
@@ -1450,6 +1478,22 @@ module rasbora_loc_tb;
     ring_write(ADDR_CONTROL, 16'hFFFD);
     ring_expect(ADDR_CONTROL, 16'h0001, 16'hFFFD);
     ring_write(ADDR_CONTROL, 16'h0000);
+
+    // chirp_length around both clamps
+    for (int i = 0; i < $size(LENGTH_WRITTEN); i++) begin
+      ring_write(ADDR_CHIRP_LENGTH, LENGTH_WRITTEN[i]);
+      ring_expect(ADDR_CHIRP_LENGTH, LENGTH_STORED[i], 16'hFFFF);
+    end
+
+    // each lane bit cleared alone and set alone, with the unused bits set
+    for (int lane = 0; lane < CHANNELS; lane++) begin
+      ring_write(ADDR_LANE_ENABLE, 16'hFFFF ^ (16'd1 << lane));
+      ring_expect(ADDR_LANE_ENABLE, 16'h0FFF ^ (16'd1 << lane), 16'hFFFF);
+      ring_write(ADDR_LANE_ENABLE, 16'hF000 | (16'd1 << lane));
+      ring_expect(ADDR_LANE_ENABLE, 16'd1 << lane, 16'hFFFF);
+    end
+    ring_write(ADDR_LANE_ENABLE, 16'h00A5);
+    ring_write(ADDR_CHIRP_LENGTH, 16'd200);
 
     // read-only and unknown registers
     for (int address = 7; address < 16; address++) begin
