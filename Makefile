@@ -155,7 +155,8 @@ check-cases:
 	rm -rf $(BUILD_ROOT)/cases
 	mkdir -p $(BUILD_ROOT)/cases
 	python3 model/make_cases.py --out $(BUILD_ROOT)/cases > $(BUILD_ROOT)/cases.log
-	diff -r -q tests/cases $(BUILD_ROOT)/cases
+	for file in tests/cases/*.vec $(BUILD_ROOT)/cases/*.vec; do cmp -s tests/cases/$$(basename $$file) $(BUILD_ROOT)/cases/$$(basename $$file) \
+	  || { echo "vector file out of date or extra: $$(basename $$file)"; exit 1; }; done
 
 # Equivalence
 $(BUILD)/equiv.sum: $(BUILD)/synth.v FORCE

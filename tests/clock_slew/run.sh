@@ -6,7 +6,7 @@ here=tests/clock_slew
 rm -rf "$work"
 mkdir -p "$work"
 status=0
-export CORNER=typ DESIGN=tiny NETLIST=$here/tiny.v SPEF=$here/tiny.spef
+export CORNER=typ DESIGN=tiny NETLIST=$here/../cases/clock_slew/tiny.v SPEF=$here/../cases/clock_slew/tiny_parasitics.txt
 export LIBERTY=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 base='create_clock -name clk -period 10 [get_ports clk]'
