@@ -78,6 +78,11 @@ set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[16]}]
 if {[info exists ::env(SDC_SCAN_FREE)]} {
     set_input_delay {*}$core -max 1.0 [get_ports scan_en]
     set_input_delay {*}$core -min 0.0 [get_ports scan_en]
+    # Layout flow only. scan_en changes only in shift mode, with clk at 40 ns, where the shift mode's constraints
+    # time it at every corner; in functional mode it is held at 0. At 6.25 ns its half-period paths into the
+    # falling-edge SRAM launch registers are no real path, and repairing them took thousands of cell changes at
+    # global route. Hold stays timed here, which is why scan_en is live in the flow at all.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # Asynchronous resets

@@ -624,6 +624,11 @@ maximum delay of one ``clk`` period (6.25 ns) that ignores clock latency, and ha
 asynchronous inputs, bounded the same way up to their synchronizers. Uncertainty is 190 ps for setup and 50 ps for
 hold, and 5 % derates apply early and late to cells and nets at every corner.
 
+The layout flow times one view only, the functional constraints with ``scan_en`` left live so that the shift paths
+get hold repair. In that view ``scan_en`` has no setup check: it changes only in shift mode, where the shift
+constraints time it against the 40 ns clock, and at 6.25 ns its half-period paths into the falling-edge SRAM launch
+registers would only make the repair chase paths that never switch at that rate.
+
 Budgets
 ~~~~~~~
 
@@ -873,6 +878,25 @@ u_gate_status
 The SRAM's address, data and enables come from registers on the inverted gated clock, an inverter in front of a
 rising-edge flop, because the kit has no falling-edge flop. ring_clk enters at the north edge next to the ring pins
 and clocks the ring slave, the register file and the ring side of both crossings without a gate.
+
+Tree targets
+~~~~~~~~~~~~
+
+The tree builder balances the gated branches against each other, and the port budgets count from the mean arrival,
+so the tree is held to these figures on the routed layout at the slow corner, with extracted wires:
+
+=========================================================  ==========
+quantity                                                   target
+=========================================================  ==========
+clk insertion delay, port to the latest register or SRAM   3.75 ns
+clk skew over all registers and SRAMs                      0.15 ns
+spread of the mean arrivals of the clock-gate branches     0.075 ns
+skew among the registers of one port group                 0.10 ns
+ring_clk skew                                              0.15 ns
+=========================================================  ==========
+
+The insertion delay is bounded to keep the tree's power down and the branches that launch and capture do not share
+short, since the 5 % derates act on those. Utilization of the final core (cells without fill, plus the SRAMs) must stay between 55 % and 75 %.
 
 Scan
 ----
