@@ -63,14 +63,38 @@ def dump_geometry(args):
                 instance = iterm.getInst()
                 if not instance.getMaster().isBlock():
                     continue
-                transform = instance.getTransform()
                 for pin in iterm.getMTerm().getMPins():
                     for shape in pin.getGeometry():
                         if shape.getTechLayer() is None or shape.getTechLayer().getType() != "ROUTING":
                             continue
-                        rect = shape.getBox()
-                        transform.apply(rect)
-                        out.write(f"wire {name} {shape.getTechLayer().getName()} {corners(rect)}\n")
+                        # The bindings' getBox() and apply() reject pin shapes here, so the box's corners are placed
+                        # by hand.
+                        box = placed(instance, (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+                        out.write(f"wire {name} {shape.getTechLayer().getName()} "
+                                  f"{' '.join(f'{value / scale:.4f}' for value in box)}\n")
+
+
+def placed(instance, box):
+    """A master's box in the block's coordinates, for the orientations that LEF and DEF allow."""
+    master = instance.getMaster()
+    width, height = master.getWidth(), master.getHeight()
+    x, y = instance.getLocation()
+    orient = instance.getOrient()
+    maps = {
+        "R0": lambda px, py: (px, py),
+        "MX": lambda px, py: (px, height - py),
+        "MY": lambda px, py: (width - px, py),
+        "R180": lambda px, py: (width - px, height - py),
+        "R90": lambda px, py: (height - py, px),
+        "R270": lambda px, py: (py, width - px),
+        "MXR90": lambda px, py: (py, px),
+        "MYR90": lambda px, py: (height - py, width - px),
+    }
+    if orient not in maps:
+        fail(f"instance {instance.getName()} has an unknown orientation {orient}")
+    points = [maps[orient](px, py) for px in (box[0], box[2]) for py in (box[1], box[3])]
+    xs, ys = [px for px, _ in points], [py for _, py in points]
+    return (x + min(xs), y + min(ys), x + max(xs), y + max(ys))
 
 
 def read_layers(path):
