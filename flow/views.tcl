@@ -19,8 +19,10 @@ if {$::env(VIEW_STEP) eq "timing"} {
     # Parasitics and timing of the extracted layout, with the functional constraints
     # The constraints come after the parasitics, because their port delays count from the register nearest the mean
     # clock arrival.
+    # The extraction reaches the timer only through the SPEF, so it is read back.
     extract_parasitics -ext_model_file $::rcx_rules
     write_spef $spef
+    read_spef $spef
     read_sdc $::env(SDC_FILE)
 
     report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/setup_$corner.rpt
