@@ -12,6 +12,9 @@ result bus from its north edge to its south edge in two register stages.
 There is one instance per chip. The ports, the registers and the ring protocol are in the interface document
 (Rasbora-LOC interface). This document gives the function in full, the pipeline, the clocking and the floorplan.
 
+The RTL is frozen at commit 65606d4. From here on an RTL change needs a reason from a report, a review finding or a
+failing test, and its commit names that reason. The outline is fixed at the same point (section Outline).
+
 Level and names
 ---------------
 
@@ -697,6 +700,17 @@ die                                    2845.9 x 1799.3 um
 =====================================  ===================
 
 Note that this is 3.05 mm2 at the start of placement, where the requirements estimate about 2.6 mm2 as placed.
+
+At RTL freeze (netlist of commit b6db90e, RTL of 65606d4) the same rule gave the outline that the flow now keeps:
+
+=====================================  ===================
+quantity                               value
+=====================================  ===================
+cells with scan flops                  2.482 mm2
+twelve SRAMs                           0.594 mm2
+core                                   2817.60 x 1761.48 um (4.96 mm2)
+die                                    2857.92 x 1806.84 um (5.16 mm2)
+=====================================  ===================
 
 Columns
 ~~~~~~~
