@@ -19,10 +19,10 @@ SIGNOFF_CORNER_slow := slow_1p08V_125C
 SIGNOFF_CORNER_typ := typ_1p20V_25C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
 
-.PHONY: late-kit count-banned check-tm2 check-em check-clock-slew check-scan check-xprop checks
+.PHONY: late-kit count-banned check-tm2 check-em check-clock-slew check-scan check-xprop check-late-kit-timing checks
 .PHONY: checks-test test-scan test-xprop
 
-checks: check-tm2 check-em check-clock-slew check-scan check-xprop
+checks: check-tm2 check-em check-clock-slew check-scan check-xprop check-late-kit-timing
 
 # Late kit
 late-kit:
@@ -34,6 +34,24 @@ BANNED_INPUT = $(lastword $(wildcard $(BUILD)/synth.v $(BUILD)/place.def $(BUILD
 count-banned:
 	@test -n "$(BANNED_INPUT)" || { echo "count_banned: FAIL no netlist or DEF in $(BUILD)"; exit 1; }
 	python3 scripts/count_banned.py $(BANNED_INPUT)
+
+# Routed slack under the late kit
+# One session per corner, mode and rules file. A session that fails leaves no summary, so the report fails on it.
+LATE_KIT_TIMING := $(CHECKS)/late_kit_timing
+
+late_kit_session = CORNER=$(1) MODE=$(2) RULES=$(3) RULES_FILE=$(4) SDC_FILE=constraints/$(2).sdc \
+  INPUT_DB=$(BUILD)/final.odb REPORT_DIR=$(LATE_KIT_TIMING) THREADS=$(THREADS) \
+  $(call layout_script,scripts/late_kit_timing.tcl,$(LATE_KIT_TIMING)/$(1)_$(2)_$(3).log) \
+  || tail -n 5 $(LATE_KIT_TIMING)/$(1)_$(2)_$(3).log;
+
+check-late-kit-timing: late-kit
+	rm -rf $(LATE_KIT_TIMING)
+	mkdir -p $(LATE_KIT_TIMING)
+	@$(foreach corner,slow typ fast,$(foreach mode,func shift,\
+	  $(call late_kit_session,$(corner),$(mode),nominal,$(RCX_RULES)) \
+	  $(call late_kit_session,$(corner),$(mode),late,$(LATE_KIT)/$(notdir $(RCX_RULES)))))
+	python3 scripts/late_kit_report.py --sessions $(LATE_KIT_TIMING) --design $(BUILD)/final.def \
+	  --out $(CHECKS)/late_kit_timing.rpt
 
 # TopMetal2
 check-tm2:
@@ -82,7 +100,7 @@ check-xprop:
 	$(call simulate,xprop_tb,$(XPROP_NETLIST) scripts/xprop_sim.sv,,$(CHECKS)/xprop/simulation.log)
 
 # Tests of the checks on inputs with known faults
-CHECK_TESTS := late_kit tm2 em clock_slew
+CHECK_TESTS := late_kit tm2 em clock_slew late_kit_timing
 
 # $(1) command that must fail, $(2) logs, $(3) expected message
 expect_failure = if { $(1); } > $(firstword $(2)) 2>&1; then echo "passed on a planted fault, see $(2)"; exit 1; fi; \
