@@ -186,8 +186,12 @@ picture:
 # Sign-off of the rebuilt layout, then the project's checks
 # The sign-off run empties its output folder when it starts, so the checks that read it come after it. Both run
 # even if the other fails.
+# The run writes its figures to runs/signoff.csv.
+SIGNOFF_JOBS ?= 6
+
 signoff: $(BUILD)/final.gds
-	status=0; signoff run signoff/$(DESIGN).toml || status=1; $(MAKE) -k checks || status=1; exit $$status
+	status=0; signoff run signoff/$(DESIGN).toml --record -j $(SIGNOFF_JOBS) || status=1; \
+	  $(MAKE) -k checks || status=1; exit $$status
 
 # Testbench, one simulation for each run of the sign-off bench
 BENCH_TOP := $(call json,d["bench"]["top"])
