@@ -19,10 +19,11 @@ SIGNOFF_CORNER_slow := slow_1p08V_125C
 SIGNOFF_CORNER_typ := typ_1p20V_25C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
 
-.PHONY: late-kit count-banned check-tm2 check-em check-clock-slew check-scan check-xprop check-late-kit-timing checks
+.PHONY: late-kit count-banned check-tm2 check-em check-clock-slew check-clock-tree check-scan check-xprop
+.PHONY: check-late-kit-timing checks
 .PHONY: checks-test test-scan test-xprop
 
-checks: check-tm2 check-em check-clock-slew check-scan check-xprop check-late-kit-timing
+checks: check-tm2 check-em check-clock-slew check-clock-tree check-scan check-xprop check-late-kit-timing
 
 # Late kit
 late-kit:
@@ -79,6 +80,18 @@ check-clock-slew:
 	@status=0; $(foreach corner,slow typ fast,$(foreach mode,func shift,$(call clock_slew,$(corner),$(mode)))) \
 	  exit $$status
 
+# Clock tree and utilization, every corner
+# Netlist, parasitics and DEF are those of the sign-off run, so that they match.
+clock_tree = CORNER=$(1) LIBERTY="$(call CORNER_LIBS,$(1))" DESIGN=$(DESIGN) \
+  NETLIST=$(SIGNOFF_OUT)/layout/final.v SPEF=$(SIGNOFF_OUT)/parasitics/$(SIGNOFF_CORNER_$(1)).spef \
+  SDC=constraints/func.sdc DEF=$(SIGNOFF_OUT)/layout/final.def LEF="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" \
+  REPORT_DIR=$(CHECKS) sta -no_init -exit scripts/check_clock_tree.tcl > $(CHECKS)/clock_tree_$(1).log 2>&1 \
+  || status=1; grep "^check_clock_tree" $(CHECKS)/clock_tree_$(1).log;
+
+check-clock-tree:
+	mkdir -p $(CHECKS)
+	@status=0; $(foreach corner,slow typ fast,$(call clock_tree,$(corner))) exit $$status
+
 # Scan shift
 # Until the final netlist exists, the placed and stitched DEF serves.
 SCAN_INPUT ?= $(firstword $(wildcard $(BUILD)/final.v $(BUILD)/place.def) $(BUILD)/final.v)
@@ -100,7 +113,7 @@ check-xprop:
 	$(call simulate,xprop_tb,$(XPROP_NETLIST) scripts/xprop_sim.sv,,$(CHECKS)/xprop/simulation.log)
 
 # Tests of the checks on inputs with known faults
-CHECK_TESTS := late_kit tm2 em clock_slew late_kit_timing
+CHECK_TESTS := late_kit tm2 em clock_slew late_kit_timing clock_tree
 
 # $(1) command that must fail, $(2) logs, $(3) expected message
 expect_failure = if { $(1); } > $(firstword $(2)) 2>&1; then echo "passed on a planted fault, see $(2)"; exit 1; fi; \
