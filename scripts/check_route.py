@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
-"""Holds the routed layout to zero router violations and non-negative slack, unless signoff/pending lists the miss.
+"""Holds the routed layout to zero router violations, no unrouted net and non-negative slack, unless signoff/pending
+lists the miss.
 
-Reads the route stage's DRC report and summary and the timing of the hand-off views (extracted, every corner).
-A miss is allowed only by a pending row whose key is route_drc, route_setup or route_hold (the project's own keys).
+Reads the route stage's DRC report and summary, the final stage's count of nets without wires, and the timing of the
+hand-off views (extracted, every corner). A miss is allowed only by a pending row whose key is route_drc, route_open,
+route_setup or route_hold (the project's own keys).
 """
 
 import re
@@ -29,9 +31,9 @@ def pending_keys(path):
 
 
 def main():
-    if len(sys.argv) != 5:
-        fail("usage: check_route.py DRC_REPORT ROUTE_SUMMARY VIEWS_TIMING_GLOB_PREFIX PENDING")
-    drc_report, summary, timing_prefix, pending = sys.argv[1:]
+    if len(sys.argv) != 6:
+        fail("usage: check_route.py DRC_REPORT ROUTE_SUMMARY UNROUTED_REPORT VIEWS_TIMING_PREFIX PENDING")
+    drc_report, summary, unrouted_report, timing_prefix, pending = sys.argv[1:]
     allowed = pending_keys(pending)
     misses = []
 
@@ -45,6 +47,20 @@ def main():
     print(f"check_route: router violations {markers}")
     if markers:
         misses.append(("route_drc", f"{markers} router violations"))
+
+    # Nets without wires
+    try:
+        with open(unrouted_report) as handle:
+            text = handle.read()
+    except OSError as error:
+        fail(f"no count of unrouted nets: {error}")
+    found = re.search(r"^unrouted nets: (\d+)$", text, re.MULTILINE)
+    if not found:
+        fail(f"no 'unrouted nets' line in {unrouted_report}")
+    unrouted = int(found[1])
+    print(f"check_route: unrouted nets {unrouted}")
+    if unrouted:
+        misses.append(("route_open", f"{unrouted} unrouted nets"))
 
     # Global-route slack after repair
     try:
