@@ -33,19 +33,20 @@ layout_script = $(LAYOUT_TOOL) -exit -threads $(THREADS) $(1) > $(2) 2>&1
 # The checker refuses paths through links and inputs in its own folder, so it runs in the resolved build folder
 # with its inputs one level down. Scan outputs are tied low in the RTL and rewired by the layout, so both sides lose
 # them, and scan_en is held low.
-EQUIV_DIR = $(shell readlink -m $(BUILD))/equiv
+# Equivalence of a netlist with the RTL: $(1) netlist, $(2) name of the run's folder
+EQUIV_DIR = $(shell readlink -m $(BUILD))/$(2)
 define equivalence
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in $(LOGS)
 	$(SYNTH_TOOL) ref --top $(DESIGN) $(addprefix --lib ,$(LIB_SLOW)) --remove-port scan_out \
 	  $(addprefix -G ,$(PARAMETERS)) -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/findings.txt $(RTL_FILES) \
-	  > $(LOGS)/equiv_ref.log 2>&1 || { tail -n 30 $(LOGS)/equiv_ref.log; exit 1; }
-	python3 tools/drop_port.py scan_out $(BUILD)/synth.v $(EQUIV_DIR)/in/synth.v
+	  > $(LOGS)/$(2)_ref.log 2>&1 || { tail -n 30 $(LOGS)/$(2)_ref.log; exit 1; }
+	python3 tools/drop_port.py scan_out $(1) $(EQUIV_DIR)/in/synth.v
 	cp -r $(BUILD)/synth_stages $(EQUIV_DIR)/in/stages
 	sed -e 's|@DESIGN@|$(DESIGN)|g' -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(LIB_SLOW))|' \
 	  -e 's|@THREADS@|$(THREADS)|' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > $(abspath $(LOGS))/equiv.log 2>&1; \
-	  status=$$?; tail -n 5 $(abspath $(LOGS))/equiv.log; exit $$status
+	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > $(abspath $(LOGS))/$(2).log 2>&1; \
+	  status=$$?; tail -n 5 $(abspath $(LOGS))/$(2).log; exit $$status
 endef
 
 # Simulation: $(1) top, $(2) sources, $(3) plusargs, $(4) log, $(5) more options; passes on exit 0 and a last line
