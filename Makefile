@@ -28,7 +28,7 @@ comma := ,
 include tools/flow.mk
 include mk/checks.mk
 
-.PHONY: all synth floorplan place cts route final gds views equiv early picture signoff bench lanes6 clean FORCE
+.PHONY: all synth floorplan place cts route final gds views equiv equiv-synth early picture signoff bench lanes6 clean FORCE
 .PHONY: check-floorplan check-cases check-route
 all: place
 
@@ -158,15 +158,24 @@ check-cases:
 	for file in tests/cases/*.vec $(BUILD_ROOT)/cases/*.vec; do cmp -s tests/cases/$$(basename $$file) $(BUILD_ROOT)/cases/$$(basename $$file) \
 	  || { echo "vector file out of date or extra: $$(basename $$file)"; exit 1; }; done
 
-# Equivalence
-$(BUILD)/equiv.sum: $(BUILD)/synth.v FORCE
-	@$(call stamp,$< $(RTL_FILES) tools/equiv.yaml tools/drop_port.py tools/flow.mk,$(PARAMETERS))
+# Equivalence of the routed netlist, and of the synthesized one, with the RTL
+$(BUILD)/equiv.sum: $(BUILD)/final.odb FORCE
+	@$(call stamp,$(BUILD)/final.v $(RTL_FILES) tools/equiv.yaml tools/drop_port.py tools/flow.mk,$(PARAMETERS))
 
 $(BUILD)/equiv.pass: $(BUILD)/equiv.sum
-	$(equivalence)
+	$(call equivalence,$(BUILD)/final.v,equiv)
 	touch $@
 
 equiv: $(BUILD)/equiv.pass
+
+$(BUILD)/equiv_synth.sum: $(BUILD)/synth.v FORCE
+	@$(call stamp,$< $(RTL_FILES) tools/equiv.yaml tools/drop_port.py tools/flow.mk,$(PARAMETERS))
+
+$(BUILD)/equiv_synth.pass: $(BUILD)/equiv_synth.sum
+	$(call equivalence,$(BUILD)/synth.v,equiv_synth)
+	touch $@
+
+equiv-synth: $(BUILD)/equiv_synth.pass
 
 # Early sign-off on the placed layout, or on the netlist before there is one
 EARLY_INPUT = $(firstword $(wildcard $(BUILD)/place.def) $(BUILD)/synth.v)
