@@ -193,6 +193,37 @@ proc arrange_chain {records} {
     return $chain
 }
 
+# No lockup latch behind a first stage
+# A latch on a synchronizer's first stage would be a second load there besides the second stage, so a first stage
+# that ends its gate's run within a chain swaps places with the nearest other flop of that run.
+proc clear_latch_sources {records} {
+    for {set index 0} {$index < [llength $records] - 1} {incr index} {
+        set here [lindex $records $index]
+        set next [lindex $records [expr {$index + 1}]]
+        if {[lindex $here 2] eq [lindex $next 2] || [lindex $here 3] != [lindex $next 3]} {
+            continue
+        }
+        if {![first_stage [lindex $here 0]]} {
+            continue
+        }
+        for {set other [expr {$index - 1}]} {$other >= 0} {incr other -1} {
+            set record [lindex $records $other]
+            if {[lindex $record 2] ne [lindex $here 2]} {
+                break
+            }
+            if {![first_stage [lindex $record 0]]} {
+                set records [lreplace $records $other $other $here]
+                set records [lreplace $records $index $index $record]
+                break
+            }
+        }
+        if {[first_stage [lindex [lindex $records $index] 0]]} {
+            utl::warn FLW 12 "[[lindex $here 0] getName] ends a run of its gate and has no flop to swap with"
+        }
+    }
+    return $records
+}
+
 # Split into chains
 set core_flops {}
 set ring_flops {}
@@ -216,9 +247,9 @@ set total [llength $core_order]
 for {set chain 0} {$chain < $clock_chains} {incr chain} {
     set first [expr {$chain * $total / $clock_chains}]
     set last [expr {($chain + 1) * $total / $clock_chains - 1}]
-    lappend chains [arrange_chain [lrange $core_order $first $last]]
+    lappend chains [clear_latch_sources [arrange_chain [lrange $core_order $first $last]]]
 }
-lappend chains [arrange_chain [order_by_gate $ring_flops]]
+lappend chains [clear_latch_sources [arrange_chain [order_by_gate $ring_flops]]]
 
 set open_outputs 0
 proc output_net {inst} {
