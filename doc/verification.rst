@@ -118,6 +118,32 @@ What is not checked
 * The scan ports are tied off. Scan shift is covered by the project's own shift simulation.
 * ``out_data`` is not checked while ``out_valid`` is low, because the interface leaves it undefined there.
 
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Two mutants of the sign-off mutant check pass every run. Neither can change a port under any input that the
+interface allows, so the bench has no test for them. We proved both properties in the table with SymbiYosys and
+ABC's ``pdr`` engine, and saw each one fail where the mutant does show. The equivalence check gave no answer on
+either unit, because the mutated register holds a value of its own in some cycles.
+
+============================== ==================================================== ===============================================
+Mutant                         Why no port sees it                                  Proof
+============================== ==================================================== ===============================================
+``rls_engine``: bit 24 of      The register holds through its own output, so the    A shadow of the mutated register in the engine
+``s_partial`` inverted at the  inverted bit flips back in every cycle that it       equals ``s_partial`` in cycle 13 of every update
+register output                holds. ``s_partial`` is loaded in cycle 11 of an     after reset, with the multiply-accumulate units
+                               update and read only in cycle 13 (alpha and the      and the reciprocal left free. In cycle 12 it
+                               sign of s), where the flip has cancelled.            differs, as expected.
+``status_crossing``: second    The stage copies the first stage, which the core     The status crossing with both reset
+stage of the acknowledge       reset clears, on every ``clk`` edge, and the reset   synchronizers equals its mutated copy at every
+synchronizer not reset         synchronizer keeps the core in reset for two ``clk`` step, with both clocks and both resets free and
+                               edges after ``rst_n`` rises. The stage is zero       ``scan_mode`` = 0. With ``scan_mode`` = 1,
+                               before the core leaves reset, and during the reset   where ``rst_n`` passes straight through, a
+                               it reaches only registers that the reset holds.      reset with no ``clk`` edge leaves the stage at
+                                                                                    its power-up value and the delivered status
+                                                                                    differs.
+============================== ==================================================== ===============================================
+
 Unit benches
 ------------
 
