@@ -1,0 +1,331 @@
+# Late kit update on the frozen routed database
+
+source flow/config.tcl
+set_thread_count $::threads
+
+# Routed timing repair goes through a hook, so that this script keeps to plain OpenROAD commands.
+if {![info exists ::env(ECO_REPAIR_HOOK)] || ![file isfile $::env(ECO_REPAIR_HOOK)]} {
+    error "late_kit: ECO_REPAIR_HOOK must name the routed timing repair script"
+}
+
+set late_kit $::env(LATE_KIT)
+set reports $::env(REPORT_DIR)
+set output $::env(OUTPUT)
+file mkdir $reports
+
+# Frozen database and late kit views
+# The technology LEF stays in the database. The raised capacitance reaches timing through the late setRC and the
+# late extraction rules, which are all that estimates and extraction read.
+read_db $::env(INPUT_DB)
+define_corners {*}$::corners
+foreach corner $::corners {
+    foreach file $::lib_files($corner) {
+        set late_file $late_kit/[file tail $file]
+        read_liberty -corner $corner [expr {[file exists $late_file] ? $late_file : $file}]
+    }
+}
+set ::clock_tree_built 1
+source $late_kit/setRC.tcl
+set rules $late_kit/[file tail $::rcx_rules]
+set_dont_use [concat $::dont_use $::late_kit_banned]
+set_routing_layers -signal $::min_signal_layer-$::max_signal_layer
+foreach {layer adjustment} $::layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+proc find_master {name} {
+    set found [$::db findMaster $name]
+    if {$found eq "NULL"} {
+        error "late_kit: no master $name"
+    }
+    return $found
+}
+
+# Extracted timing of the frozen layout
+# Constraints come after the parasitics, because port delays count from the mean clock arrival.
+proc extract_and_time {label} {
+    extract_parasitics -ext_model_file $::rules
+    set spef $::reports/$label.spef
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+    read_sdc $::env(SDC_FILE)
+    set line [format "%s: setup WNS %.3f ns, TNS %.2f ns, hold WNS %.3f ns, TNS %.2f ns" $label \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+    puts "late_kit: $line"
+    return $line
+}
+set summary [open $reports/eco_summary.rpt w]
+puts $summary [extract_and_time frozen]
+
+# Frozen standard cells
+set frozen_cells 0
+foreach inst [$block getInsts] {
+    set type [[$inst getMaster] getType]
+    if {[string match CORE* $type] && $type ne "CORE_SPACER"} {
+        incr frozen_cells
+    }
+}
+
+# Fill comes out first and goes back once routing is done.
+remove_fillers
+global_route -start_incremental
+
+# Replacement of banned cells
+# The pair of AND inputs with less setup slack stays on the AND-OR-invert, and the other pair takes the added
+# stage. Each new cell starts at the old cell's place, named after it with a suffix.
+proc input_slack {inst pins} {
+    set worst 1e30
+    foreach pin $pins {
+        set iterm [$inst findITerm $pin]
+        if {[$iterm getNet] ne "NULL"} {
+            set worst [expr {min($worst, [[sta::db_to_sta_pin $iterm] slack max])}]
+        }
+    }
+    return $worst
+}
+
+# Pair of AND inputs with more setup slack, found before any edit, since each edit costs a timing update
+set spare_pair [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in {sg13g2_a22oi_1 sg13g2_a221oi_1}} {
+        set a_spare [expr {[input_slack $inst {A1 A2}] > [input_slack $inst {B1 B2}]}]
+        dict set spare_pair [$inst getName] [expr {$a_spare ? {A1 A2} : {B1 B2}}]
+    }
+}
+
+proc pin_net {inst pin} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+        error "late_kit: [$inst getName]/$pin is not connected"
+    }
+    return $net
+}
+
+set new_cells {}
+set new_names [dict create]
+proc add_cell {old suffix master_name connections} {
+    set name [$old getName]_$suffix
+    set inst [odb::dbInst_create $::block [find_master $master_name] $name]
+    foreach {pin net} $connections {
+        [$inst findITerm $pin] connect $net
+    }
+    $inst setOrient [$old getOrient]
+    $inst setLocation {*}[$old getLocation]
+    $inst setPlacementStatus PLACED
+    lappend ::new_cells $inst
+    dict set ::new_names $name 1
+    return $inst
+}
+
+proc add_net {old suffix} {
+    return [odb::dbNet_create $::block [$old getName]_$suffix]
+}
+
+set replaced [dict create]
+set touched_nets [dict create]
+foreach inst [$block getInsts] {
+    set cell [[$inst getMaster] getName]
+    if {$cell ni $::late_kit_banned} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched_nets [$net getName] 1
+        }
+    }
+    switch $cell {
+        sg13g2_a22oi_1 {
+            # Y = !(A1 A2 + B1 B2)
+            set spare [dict get $spare_pair [$inst getName]]
+            set critical [expr {$spare eq {A1 A2} ? {B1 B2} : {A1 A2}}]
+            set middle [add_net $inst and_x]
+            add_cell $inst and sg13g2_and2_1 [list A [pin_net $inst [lindex $spare 0]] \
+                B [pin_net $inst [lindex $spare 1]] X $middle]
+            add_cell $inst aoi sg13g2_a21oi_1 [list A1 [pin_net $inst [lindex $critical 0]] \
+                A2 [pin_net $inst [lindex $critical 1]] B1 $middle Y [pin_net $inst Y]]
+        }
+        sg13g2_a221oi_1 {
+            # Y = !(A1 A2 + B1 B2 + C1)
+            set spare [dict get $spare_pair [$inst getName]]
+            set critical [expr {$spare eq {A1 A2} ? {B1 B2} : {A1 A2}}]
+            set middle [add_net $inst ao_x]
+            add_cell $inst ao sg13g2_a21o_1 [list A1 [pin_net $inst [lindex $spare 0]] \
+                A2 [pin_net $inst [lindex $spare 1]] B1 [pin_net $inst C1] X $middle]
+            add_cell $inst aoi sg13g2_a21oi_1 [list A1 [pin_net $inst [lindex $critical 0]] \
+                A2 [pin_net $inst [lindex $critical 1]] B1 $middle Y [pin_net $inst Y]]
+        }
+        sg13g2_mux4_1 {
+            # X = S1 ? (S0 ? A3 : A2) : (S0 ? A1 : A0)
+            set low [add_net $inst low_x]
+            set high [add_net $inst high_x]
+            add_cell $inst low sg13g2_mux2_1 [list A0 [pin_net $inst A0] A1 [pin_net $inst A1] \
+                S [pin_net $inst S0] X $low]
+            add_cell $inst high sg13g2_mux2_1 [list A0 [pin_net $inst A2] A1 [pin_net $inst A3] \
+                S [pin_net $inst S0] X $high]
+            add_cell $inst mux sg13g2_mux2_1 [list A0 $low A1 $high S [pin_net $inst S1] X [pin_net $inst X]]
+        }
+        sg13g2_dlygate4sd2_1 {
+            add_cell $inst delay sg13g2_dlygate4sd1_1 [list A [pin_net $inst A] X [pin_net $inst X]]
+        }
+        sg13g2_dlygate4sd3_1 {
+            # Two of the shortest delay cells come closest to the longest one at the fast corner.
+            set middle [add_net $inst delay_x]
+            add_cell $inst delay sg13g2_dlygate4sd1_1 [list A [pin_net $inst A] X $middle]
+            add_cell $inst delay2 sg13g2_dlygate4sd1_1 [list A $middle X [pin_net $inst X]]
+        }
+    }
+    dict incr replaced $cell
+    odb::dbInst_destroy $inst
+}
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched_nets [$net getName] 1
+        }
+    }
+}
+set line "replaced: [dict size $replaced] kinds, [llength $new_cells] new cells for\
+    [::tcl::mathop::+ 0 {*}[dict values $replaced]] banned ones ($replaced)"
+puts "late_kit: $line"
+puts $summary $line
+
+# Legalization of the new cells
+# Every other cell is locked while the new ones find room, so that only they move.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_names [$inst getName]]} {
+        lappend locked $inst
+    }
+}
+foreach inst $locked {
+    $inst setPlacementStatus LOCKED
+}
+foreach inst $new_cells {
+    $inst setPlacementStatus PLACED
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+global_connect
+check_placement
+
+# Routing of the touched nets
+# Their old wires no longer end on the right pins, so they go before the incremental global route.
+set destroyed 0
+foreach name [dict keys $touched_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+puts "late_kit: wires of $destroyed nets destroyed"
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+detailed_route -output_drc $reports/drc_replaced.rpt -droute_end_iter 64 -verbose 1
+puts $summary [extract_and_time replaced]
+
+# Cells after the replacement, against which the repair is counted
+set replaced_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set replaced_cells [$inst getName] [[$inst getMaster] getName]
+}
+
+# Timing repair on extracted wires under the late rules
+# Setup is judged at the slow corner and hold at the fast one, both with the raised capacitance. Hold repair has
+# only the shortest delay cell and buffers left.
+set ::eco_rules $rules
+set ::eco_setup_margin $::setup_margin
+set ::eco_hold_margin $::hold_margin
+source $::env(ECO_REPAIR_HOOK)
+
+# Antennas
+set antennas [check_antennas -report_file $reports/antennas.rpt]
+for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    detailed_route -output_drc $reports/drc_antennas.rpt -droute_end_iter 64 -verbose 1
+    set antennas [check_antennas -report_file $reports/antennas.rpt]
+}
+puts $summary "antenna violations: $antennas"
+
+# Fill
+filler_placement $::fill_cells
+global_connect
+check_placement
+
+# Router checks and nets without wires
+drt::check_drc -output_file $reports/drc.rpt
+set drc_count 0
+set drc_file [open $reports/drc.rpt]
+while {[gets $drc_file row] >= 0} {
+    if {[string match "violation type:*" [string trim $row]]} {
+        incr drc_count
+    }
+}
+close $drc_file
+puts $summary "router DRC violations: $drc_count"
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+puts $summary "unrouted nets: $unrouted"
+
+# Changes beyond the replacement
+# Antenna diodes count as added cells, fill does not.
+set added 0
+set resized 0
+set kept [dict create]
+foreach inst [$block getInsts] {
+    set type [[$inst getMaster] getType]
+    if {$type eq "CORE_SPACER" || ![string match CORE* $type]} {
+        continue
+    }
+    set name [$inst getName]
+    if {![dict exists $replaced_cells $name]} {
+        incr added
+    } elseif {[dict get $replaced_cells $name] ne [[$inst getMaster] getName]} {
+        incr resized
+    }
+    dict set kept $name 1
+}
+set removed 0
+foreach {name cell} $replaced_cells {
+    if {![dict exists $kept $name] && ![string match sg13g2_fill* $cell]} {
+        incr removed
+    }
+}
+set share [expr {100.0 * ($added + $removed + $resized) / $frozen_cells}]
+set line [format "changes beyond the replacement: %d added, %d removed, %d resized, %.2f %% of %d frozen cells" \
+    $added $removed $resized $share $frozen_cells]
+puts "late_kit: $line"
+puts $summary $line
+
+set left 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $::late_kit_banned} {
+        incr left
+    }
+}
+puts $summary "banned cells left: $left"
+puts $summary [extract_and_time eco]
+close $summary
+
+# Outputs
+write_db $output.odb
+write_def $output.def
+write_verilog -remove_cells [concat $::fill_cells sg13g2_antennanp] $output.v
+puts [read [open $reports/eco_summary.rpt]]
+if {$left > 0 || $share > 3.0 || $unrouted > 0} {
+    error "late_kit: $left banned cells left, $share % changed, $unrouted unrouted nets"
+}
