@@ -1,0 +1,72 @@
+# Late kit ECO on the frozen routed database
+
+ECO_BUILD := $(BUILD_ROOT)/$(DESIGN)_eco
+ECO_REPORTS := $(ECO_BUILD)/reports
+ECO_LOGS := $(ECO_BUILD)/logs
+ECO_REPAIR_HOOK ?= tools/hooks/eco_repair.tcl
+LATE_RULES := $(LATE_KIT)/$(notdir $(RCX_RULES))
+LATE_TECH_LEF := $(LATE_KIT)/$(notdir $(TECH_LEF))
+LATE_KIT_FILES := $(LATE_RULES) $(LATE_TECH_LEF) $(LATE_KIT)/setRC.tcl $(addprefix $(LATE_KIT)/,$(notdir $(CELL_LIBS)))
+
+.PHONY: eco eco-timing eco-signoff
+
+eco: $(ECO_BUILD)/eco.gds
+
+# Late kit views
+# The derived files are hashed with their sources, so a change in the kit or the script redoes the ECO.
+$(ECO_BUILD)/late_kit.sum: FORCE
+	@$(call stamp,scripts/late_kit.py $(TECH_LEF) $(RCX_RULES) $(PLATFORM_DIR)/setRC.tcl $(CELL_LIBS),$(LATE_KIT))
+
+$(LATE_KIT)/banned_cells.txt: $(ECO_BUILD)/late_kit.sum
+	$(MAKE) late-kit LATE_KIT=$(LATE_KIT)
+
+# Replacement, legalization, routing and repair
+# The script writes its database even when a limit fails, for inspection, so make drops it then.
+$(ECO_BUILD)/eco.sum: $(BUILD)/final.odb $(LATE_KIT)/banned_cells.txt FORCE
+	@$(call stamp,$< $(LATE_KIT_FILES) eco/late_kit.tcl $(ECO_REPAIR_HOOK) flow/config.tcl $(SDC_FUNC) \
+	  mk/eco.mk tools/flow.mk,$(THREADS))
+
+$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.sum
+	mkdir -p $(ECO_REPORTS)/eco $(ECO_LOGS)
+	INPUT_DB=$(BUILD)/final.odb LATE_KIT=$(LATE_KIT) OUTPUT=$(ECO_BUILD)/eco REPORT_DIR=$(ECO_REPORTS)/eco \
+	  SDC_FILE=$(SDC_FUNC) SDC_SCAN_FREE=1 ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK) THREADS=$(THREADS) \
+	  $(call layout_script,eco/late_kit.tcl,$(ECO_LOGS)/eco.log) \
+	  || { tail -n 30 $(ECO_LOGS)/eco.log; rm -f $(ECO_BUILD)/eco.odb; exit 1; }
+	cat $(ECO_REPORTS)/eco/eco_summary.rpt
+
+# GDS of the ECO, merged as for the frozen layout
+# The reader looks for a relative LEF path beside the DEF and drops the vias with a warning only, so the late LEF
+# goes by its absolute path.
+$(ECO_BUILD)/gds.sum: $(ECO_BUILD)/eco.odb FORCE
+	@$(call stamp,$(ECO_BUILD)/eco.def $(LATE_TECH_LEF) flow/gds.py mk/eco.mk $(LAYOUT_FILES),)
+
+$(ECO_BUILD)/eco.gds: $(ECO_BUILD)/gds.sum
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(ECO_BUILD)/eco.def --lef $(abspath $(LATE_TECH_LEF)) $(CELL_LEF) $(SRAM_LEF) \
+	  --gds $(LAYOUT_FILES) --map $(PLATFORM_DIR)/sg13g2.map --top $(DESIGN) --out $@ > $(ECO_LOGS)/gds.log 2>&1 \
+	  || { tail -n 20 $(ECO_LOGS)/gds.log; exit 1; }
+	cat $(ECO_LOGS)/gds.log
+
+# Slack of the ECO, every corner and mode, with the nominal and the late rules
+# Only the late rules decide: any negative slack there fails.
+ECO_TIMING := $(ECO_REPORTS)/timing
+
+eco_session = CORNER=$(1) MODE=$(2) RULES=$(3) RULES_FILE=$(4) SDC_FILE=constraints/$(2).sdc \
+  INPUT_DB=$(ECO_BUILD)/eco.odb REPORT_DIR=$(ECO_TIMING) THREADS=$(THREADS) \
+  $(call layout_script,scripts/late_kit_timing.tcl,$(ECO_TIMING)/$(1)_$(2)_$(3).log) \
+  || tail -n 5 $(ECO_TIMING)/$(1)_$(2)_$(3).log;
+
+eco-timing: $(ECO_BUILD)/eco.odb
+	rm -rf $(ECO_TIMING)
+	mkdir -p $(ECO_TIMING)
+	@$(foreach corner,slow typ fast,$(foreach mode,func shift,\
+	  $(call eco_session,$(corner),$(mode),nominal,$(RCX_RULES)) \
+	  $(call eco_session,$(corner),$(mode),late,$(LATE_RULES))))
+	python3 scripts/late_kit_report.py --sessions $(ECO_TIMING) --design $(ECO_BUILD)/eco.def \
+	  --out $(ECO_REPORTS)/eco_timing.rpt
+	@if grep -h " late: " $(ECO_TIMING)/*_late.summary | grep -q "WNS -"; then \
+	  echo "eco_timing: FAIL negative slack under the late rules"; exit 1; fi
+	@echo "eco_timing: PASS no negative slack under the late rules"
+
+# Sign-off of the ECO with its own configuration
+eco-signoff: $(ECO_BUILD)/eco.gds
+	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS)
