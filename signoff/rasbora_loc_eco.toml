@@ -1,0 +1,143 @@
+# Rasbora-LOC after the late kit ECO, signed off on the updated kit
+include = "signoff/rasbora_loc.limits.toml"
+design = "design.json"
+patience = 4
+
+# The RTL is unchanged, so the frozen synthesized netlist stays the reference.
+[files]
+synth = "build/rasbora_loc/synth.v"
+def = "build/rasbora_loc_eco/eco.def"
+gds = "build/rasbora_loc_eco/eco.gds"
+
+# Updated kit: raised Metal1 to Metal5 capacitance in the technology LEF and the extraction rules, and Liberty with
+# the banned cells marked dont_use
+[platform]
+lef = ["build/late_kit/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"]
+
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "build/late_kit/sg13g2_stdcell_slow_1p08V_125C.lib"
+rcx = "build/late_kit/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "build/late_kit/sg13g2_stdcell_typ_1p20V_25C.lib"
+rcx = "build/late_kit/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "build/late_kit/sg13g2_stdcell_fast_1p32V_m40C.lib"
+rcx = "build/late_kit/IHP_rcx_patterns.rules"
+
+[frozen]
+start = "build/rasbora_loc/final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the late kit ECO replaces banned cells and repairs timing; SRAMs, pins and outline stay as frozen"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains and lockup latches are stitched after the first global placement"
+
+# Scan ports, as in the frozen layout's configuration
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+# In shift mode the functional ports keep their functional budgets.
+[[timing.port]]
+name = ["rx_*", "ref_*", "chirp_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["shift"]
+output_ns = [0.0, 2.8]
+
+[[timing.port]]
+name = ["bus_in_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.1]
+
+[[timing.port]]
+name = ["bus_out_*"]
+modes = ["shift"]
+output_ns = [0.0, 3.1]
+
+[[timing.port]]
+name = ["ring_in_*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["ring_out_*"]
+modes = ["shift"]
+output_ns = [0.0, 16.0]
+
+# Clock-domain crossings between clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_crossing.request_q", "u_config_crossing.acknowledge_q", "u_status_crossing.request_q",
+        "u_status_crossing.acknowledge_q"]
+reason = "four-phase handshake: request and acknowledge each cross through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_crossing.hold_q", "u_status_crossing.hold_events_q", "u_status_crossing.hold_token_q",
+        "u_status_crossing.hold_cycles_q"]
+reason = "held words, taken only when the synchronized request is high and the acknowledge is low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, each into its own reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in scan mode the reset synchronizers are bypassed, so scan controls every reset directly"
+
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between clock gates on a scan chain, open while the clock of the flop before them is low"
+
+# Changes beyond the replacement of banned cells, at most 3 % of the frozen layout's 187,098 standard cells. The
+# replacement itself removes the 23,316 banned cells and adds 46,580 cells (two for each AND-OR-invert and for each
+# longest delay cell, one for each middle delay cell), as the ECO's summary reports.
+[[goal]]
+figure = "eco_changes_pct"
+value = "100.0 * (cells_added - 46580 + cells_removed - 23316 + cells_resized) / 187098"
+max = 3.0
