@@ -16,10 +16,13 @@ define synthesize
 	grep -h "FLOW-040" $(LOGS)/synth.log | tail -n 1
 endef
 
-# Layout stage: $(1) stage, $(2) its scripts, $(3) input netlist or database
+# Hook of the routed repair, which uses laypnr's own commands
+ROUTED_REPAIR_HOOK := tools/hooks/routed_repair.tcl
+
+# Layout stage: $(1) stage, $(2) its scripts, $(3) input netlist or database, $(4) more settings
 define layout_stage
 	mkdir -p $(REPORTS)/$(1) $(LOGS)
-	DESIGN=$(DESIGN) PROJECT_DIR=$(CURDIR) BUILD_DIR=$(abspath $(BUILD)) STAGE=$(1) \
+	$(4) DESIGN=$(DESIGN) PROJECT_DIR=$(CURDIR) BUILD_DIR=$(abspath $(BUILD)) STAGE=$(1) \
 	  $(if $(filter %.v,$(3)),INPUT_NETLIST,INPUT_DB)=$(3) OUTPUT=$(BUILD)/$(1) REPORT_DIR=$(REPORTS)/$(1) \
 	  STAGE_SCRIPTS="$(2)" SDC_FILE=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) SDC_SCAN_FREE=1 THREADS=$(THREADS) \
 	  $(LAYOUT_TOOL) -exit -threads $(THREADS) flow/stage.tcl \
