@@ -28,7 +28,7 @@ comma := ,
 include tools/flow.mk
 include mk/checks.mk
 
-.PHONY: all synth floorplan place cts route final gds views equiv equiv-synth early picture signoff bench lanes6 clean FORCE
+.PHONY: all synth floorplan place cts route repair final gds views equiv equiv-synth early picture signoff bench lanes6 clean FORCE
 .PHONY: check-floorplan check-cases check-route
 all: place
 
@@ -97,14 +97,40 @@ $(BUILD)/route.odb: $(BUILD)/route.sum
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 
+# Extraction rules of the sign-off corners: capacitance times 1.12 (slow) and 0.88 (fast)
+RC_DIR := $(BUILD_ROOT)/rc
+KIT_RULES := $(call flow_setting,$$::rcx_rules)
+CORNER_RULES_slow := $(RC_DIR)/max.rules
+CORNER_RULES_typ := $(KIT_RULES)
+CORNER_RULES_fast := $(RC_DIR)/min.rules
+
+$(RC_DIR)/rules.sum: FORCE
+	@$(call stamp,$(KIT_RULES) scripts/rc_corners.py,)
+
+$(RC_DIR)/max.rules: $(RC_DIR)/rules.sum
+	python3 scripts/rc_corners.py --rules $(KIT_RULES) --out $(RC_DIR)
+
+# Repair on the routed and extracted block
+REPAIR_SCRIPTS := flow/repair.tcl
+
+$(BUILD)/repair.sum: $(BUILD)/route.odb $(RC_DIR)/max.rules FORCE
+	@$(call stamp,$< $(RC_DIR)/max.rules $(REPAIR_SCRIPTS) $(ROUTED_REPAIR_HOOK) flow/stage.tcl flow/config.tcl \
+	  $(SDC_FUNC) tools/flow.mk,$(THREADS))
+
+$(BUILD)/repair.odb: $(BUILD)/repair.sum
+	$(call layout_stage,repair,$(REPAIR_SCRIPTS),$(BUILD)/route.odb,\
+	  ROUTED_REPAIR_HOOK=$(ROUTED_REPAIR_HOOK) MAX_RC_RULES=$(RC_DIR)/max.rules)
+
+repair: $(BUILD)/repair.odb
+
 # Final database and netlist
 FINAL_SCRIPTS := flow/final.tcl
 
-$(BUILD)/final.sum: $(BUILD)/route.odb FORCE
+$(BUILD)/final.sum: $(BUILD)/repair.odb FORCE
 	@$(call stamp,$< $(FINAL_SCRIPTS) flow/stage.tcl flow/config.tcl $(SDC_FUNC) tools/flow.mk,$(THREADS))
 
 $(BUILD)/final.odb: $(BUILD)/final.sum
-	$(call layout_stage,final,$(FINAL_SCRIPTS),$(BUILD)/route.odb)
+	$(call layout_stage,final,$(FINAL_SCRIPTS),$(BUILD)/repair.odb)
 
 final: $(BUILD)/final.odb
 
@@ -130,14 +156,16 @@ gds: $(BUILD)/final.gds
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
 
-$(BUILD)/views.sum: $(BUILD)/final.odb FORCE
-	@$(call stamp,$< flow/views.tcl flow/config.tcl $(SDC_FUNC) $(SDC_SHIFT) tools/flow.mk,$(VIEW_CORNERS))
+$(BUILD)/views.sum: $(BUILD)/final.odb $(RC_DIR)/max.rules FORCE
+	@$(call stamp,$< $(RC_DIR)/max.rules $(RC_DIR)/min.rules flow/views.tcl flow/config.tcl $(SDC_FUNC) $(SDC_SHIFT) \
+	  tools/flow.mk,$(VIEW_CORNERS))
 
 $(VIEWS)/$(DESIGN).lef: $(BUILD)/views.sum
 	mkdir -p $(VIEWS) $(REPORTS)/views $(LOGS)
 	grep -v '^set_driving_cell' $(SDC_FUNC) > $(VIEWS)/views.sdc
 	$(foreach corner,$(VIEW_CORNERS),$(foreach step,timing model,DESIGN=$(DESIGN) CORNER=$(corner) VIEW_STEP=$(step) \
 	  INPUT_DB=$(BUILD)/final.odb VIEW_DIR=$(VIEWS) REPORT_DIR=$(REPORTS)/views SDC_FILE=$(SDC_FUNC) \
+	  VIEW_RULES=$(CORNER_RULES_$(corner)) \
 	  VIEW_SDC=$(VIEWS)/views.sdc THREADS=$(THREADS) $(call layout_script,flow/views.tcl,$(LOGS)/views_$(corner)_$(step).log) \
 	  || { tail -n 20 $(LOGS)/views_$(corner)_$(step).log; exit 1; };))
 	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS)/
@@ -223,6 +251,6 @@ clean:
 
 # Routed layout: no router violation or negative slack that the pending list does not name
 check-route: $(VIEWS)/$(DESIGN).lef
-	python3 scripts/check_route.py $(REPORTS)/route/drc.rpt $(REPORTS)/route/route_summary.rpt \
+	python3 scripts/check_route.py $(REPORTS)/final/drc.rpt $(REPORTS)/route/route_summary.rpt \
 	  $(REPORTS)/final/unrouted.rpt $(REPORTS)/views/timing_ signoff/pending
 	sh tests/check_route/run.sh

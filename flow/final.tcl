@@ -3,6 +3,9 @@
 set reports $::env(REPORT_DIR)
 check_placement
 set antennas [check_antennas -report_file $reports/antennas.rpt]
+
+# Router rules on the final wires, after the routed repair
+drt::check_drc -output_file $reports/drc.rpt
 puts "final: $antennas antenna violations"
 
 # Nets without wires

@@ -19,8 +19,9 @@ if {$::env(VIEW_STEP) eq "timing"} {
     # Parasitics and timing of the extracted layout, with the functional constraints
     # The constraints come after the parasitics, because their port delays count from the register nearest the mean
     # clock arrival.
-    # The extraction reaches the timer only through the SPEF, so it is read back.
-    extract_parasitics -ext_model_file $::rcx_rules
+    # Each corner takes the rules that sign-off times it with: the kit's capacitance times 1.12 at slow and 0.88 at
+    # fast. The extraction reaches the timer only through the SPEF, so it is read back.
+    extract_parasitics -ext_model_file $::env(VIEW_RULES)
     write_spef $spef
     read_spef $spef
     read_sdc $::env(SDC_FILE)

@@ -2,8 +2,8 @@
 """Holds the routed layout to zero router violations, no unrouted net and non-negative slack, unless signoff/pending
 lists the miss.
 
-Reads the route stage's DRC report and summary, the final stage's count of nets without wires, and the timing of the
-hand-off views (extracted, every corner). A miss is allowed only by a pending row whose key is route_drc, route_open,
+Reads the final stage's DRC report and count of nets without wires, the route stage's summary, and the timing of the
+hand-off views (extracted with each sign-off corner's rules). A miss is allowed only by a pending row whose key is route_drc, route_open,
 route_setup or route_hold (the project's own keys).
 """
 
