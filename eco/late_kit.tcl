@@ -26,7 +26,8 @@ foreach corner $::corners {
 }
 set ::clock_tree_built 1
 source $late_kit/setRC.tcl
-set rules $late_kit/[file tail $::rcx_rules]
+set rules_max $::env(RULES_MAX)
+set rules_min $::env(RULES_MIN)
 set_dont_use [concat $::dont_use $::late_kit_banned]
 set_routing_layers -signal $::min_signal_layer-$::max_signal_layer
 foreach {layer adjustment} $::layer_adjustment {
@@ -43,18 +44,24 @@ proc find_master {name} {
     return $found
 }
 
-# Extracted timing of the frozen layout
+# Extracted timing at the sign-off corners
+# Sign-off times setup at the slow corner with the late rules' capacitance raised by 12 % and hold at the fast one
+# with it lowered by 12 %. Hold comes first, so that the session keeps the setup parasitics.
 # Constraints come after the parasitics, because port delays count from the mean clock arrival.
 proc extract_and_time {label} {
-    extract_parasitics -ext_model_file $::rules
-    set spef $::reports/$label.spef
-    write_spef $spef
-    read_spef $spef
-    file delete $spef
-    read_sdc $::env(SDC_FILE)
-    set line [format "%s: setup WNS %.3f ns, TNS %.2f ns, hold WNS %.3f ns, TNS %.2f ns" $label \
-        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-        [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+    set line "$label:"
+    foreach {check rules corner} [list hold $::rules_min fast setup $::rules_max slow] {
+        extract_parasitics -ext_model_file $rules
+        set spef $::reports/$label.spef
+        write_spef $spef
+        read_spef $spef
+        file delete $spef
+        read_sdc $::env(SDC_FILE)
+        set path_delay [expr {$check eq "setup" ? "max" : "min"}]
+        append line [format " %s WNS %.3f ns, TNS %.2f ns (%s);" $check \
+            [sta::time_sta_ui [sta::worst_slack_cmd $path_delay]] \
+            [sta::time_sta_ui [sta::total_negative_slack_cmd $path_delay]] $corner]
+    }
     puts "late_kit: $line"
     return $line
 }
@@ -238,9 +245,10 @@ foreach inst [$block getInsts] {
 }
 
 # Timing repair on extracted wires under the late rules
-# Setup is judged at the slow corner and hold at the fast one, both with the raised capacitance. Hold repair has
-# only the shortest delay cell and buffers left.
-set ::eco_rules $rules
+# The repair extracts one set of parasitics for both corners. It takes those of the slow corner, which read hold
+# at the fast corner no better than the lower capacitance does. Hold repair has only the shortest delay cell and
+# buffers left.
+set ::eco_rules $rules_max
 set ::eco_setup_margin $::setup_margin
 set ::eco_hold_margin $::hold_margin
 source $::env(ECO_REPAIR_HOOK)

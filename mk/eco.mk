@@ -3,6 +3,7 @@
 ECO_BUILD := $(BUILD_ROOT)/$(DESIGN)_eco
 ECO_REPORTS := $(ECO_BUILD)/reports
 ECO_LOGS := $(ECO_BUILD)/logs
+ECO_RULES := $(ECO_BUILD)/rules
 ECO_REPAIR_HOOK ?= tools/hooks/eco_repair.tcl
 LATE_RULES := $(LATE_KIT)/$(notdir $(RCX_RULES))
 LATE_TECH_LEF := $(LATE_KIT)/$(notdir $(TECH_LEF))
@@ -23,12 +24,15 @@ $(LATE_KIT)/banned_cells.txt: $(ECO_BUILD)/late_kit.sum
 # Replacement, legalization, routing and repair
 # The script writes its database even when a limit fails, for inspection, so make drops it then.
 $(ECO_BUILD)/eco.sum: $(BUILD)/final.odb $(LATE_KIT)/banned_cells.txt FORCE
-	@$(call stamp,$< $(LATE_KIT_FILES) eco/late_kit.tcl $(ECO_REPAIR_HOOK) flow/config.tcl $(SDC_FUNC) \
-	  mk/eco.mk tools/flow.mk,$(THREADS))
+	@$(call stamp,$< $(LATE_KIT_FILES) $(RCX_RULES) eco/late_kit.tcl eco/corner_rules.py $(ECO_REPAIR_HOOK) \
+	  flow/config.tcl $(SDC_FUNC) mk/eco.mk tools/flow.mk,$(THREADS))
 
 $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.sum
 	mkdir -p $(ECO_REPORTS)/eco $(ECO_LOGS)
+	python3 eco/corner_rules.py --rules $(LATE_RULES) --name late --out $(ECO_RULES)
+	python3 eco/corner_rules.py --rules $(RCX_RULES) --name nominal --out $(ECO_RULES)
 	INPUT_DB=$(BUILD)/final.odb LATE_KIT=$(LATE_KIT) OUTPUT=$(ECO_BUILD)/eco REPORT_DIR=$(ECO_REPORTS)/eco \
+	  RULES_MAX=$(ECO_RULES)/late_max.rules RULES_MIN=$(ECO_RULES)/late_min.rules \
 	  SDC_FILE=$(SDC_FUNC) SDC_SCAN_FREE=1 ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK) THREADS=$(THREADS) \
 	  $(call layout_script,eco/late_kit.tcl,$(ECO_LOGS)/eco.log) \
 	  || { tail -n 30 $(ECO_LOGS)/eco.log; rm -f $(ECO_BUILD)/eco.odb; exit 1; }
@@ -47,8 +51,12 @@ $(ECO_BUILD)/eco.gds: $(ECO_BUILD)/gds.sum
 	cat $(ECO_LOGS)/gds.log
 
 # Slack of the ECO, every corner and mode, with the nominal and the late rules
-# Only the late rules decide: any negative slack there fails.
+# Each corner takes its rules as sign-off does: the slow one the raised capacitance, the typical one the rules as
+# given and the fast one the lowered capacitance. Only the late rules decide: any negative slack there fails.
 ECO_TIMING := $(ECO_REPORTS)/timing
+corner_rules_slow = $(ECO_RULES)/$(1)_max.rules
+corner_rules_typ = $(2)
+corner_rules_fast = $(ECO_RULES)/$(1)_min.rules
 
 eco_session = CORNER=$(1) MODE=$(2) RULES=$(3) RULES_FILE=$(4) SDC_FILE=constraints/$(2).sdc \
   INPUT_DB=$(ECO_BUILD)/eco.odb REPORT_DIR=$(ECO_TIMING) THREADS=$(THREADS) \
@@ -59,8 +67,8 @@ eco-timing: $(ECO_BUILD)/eco.odb
 	rm -rf $(ECO_TIMING)
 	mkdir -p $(ECO_TIMING)
 	@$(foreach corner,slow typ fast,$(foreach mode,func shift,\
-	  $(call eco_session,$(corner),$(mode),nominal,$(RCX_RULES)) \
-	  $(call eco_session,$(corner),$(mode),late,$(LATE_RULES))))
+	  $(call eco_session,$(corner),$(mode),nominal,$(call corner_rules_$(corner),nominal,$(RCX_RULES))) \
+	  $(call eco_session,$(corner),$(mode),late,$(call corner_rules_$(corner),late,$(LATE_RULES)))))
 	python3 scripts/late_kit_report.py --sessions $(ECO_TIMING) --design $(ECO_BUILD)/eco.def \
 	  --out $(ECO_REPORTS)/eco_timing.rpt
 	@if grep -h " late: " $(ECO_TIMING)/*_late.summary | grep -q "WNS -"; then \
