@@ -144,6 +144,9 @@ synchronizer not reset         synchronizer keeps the core in reset for two ``cl
                                                                                     differs.
 ============================== ==================================================== ===============================================
 
+``sh tests/mutants/run.sh`` rebuilds both proofs and both failing cases from the current RTL and runs them in about
+ten seconds.
+
 Unit benches
 ------------
 
