@@ -69,11 +69,18 @@ set summary [open $reports/eco_summary.rpt w]
 puts $summary [extract_and_time frozen]
 
 # Frozen standard cells
-set frozen_cells 0
-foreach inst [$block getInsts] {
+# Fill is left out, antenna diodes count.
+proc is_standard_cell {inst} {
     set type [[$inst getMaster] getType]
-    if {[string match CORE* $type] && $type ne "CORE_SPACER"} {
+    return [expr {[string match CORE* $type] && $type ne "CORE_SPACER"}]
+}
+set frozen_cells 0
+set macros [dict create]
+foreach inst [$block getInsts] {
+    if {[is_standard_cell $inst]} {
         incr frozen_cells
+    } elseif {[[$inst getMaster] getType] eq "BLOCK"} {
+        dict set macros [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
     }
 }
 
@@ -241,7 +248,9 @@ puts $summary [extract_and_time replaced]
 # Cells after the replacement, against which the repair is counted
 set replaced_cells [dict create]
 foreach inst [$block getInsts] {
-    dict set replaced_cells [$inst getName] [[$inst getMaster] getName]
+    if {[is_standard_cell $inst]} {
+        dict set replaced_cells [$inst getName] [[$inst getMaster] getName]
+    }
 }
 
 # Timing repair on extracted wires under the late rules
@@ -290,13 +299,11 @@ foreach net [$block getNets] {
 puts $summary "unrouted nets: $unrouted"
 
 # Changes beyond the replacement
-# Antenna diodes count as added cells, fill does not.
 set added 0
 set resized 0
 set kept [dict create]
 foreach inst [$block getInsts] {
-    set type [[$inst getMaster] getType]
-    if {$type eq "CORE_SPACER" || ![string match CORE* $type]} {
+    if {![is_standard_cell $inst]} {
         continue
     }
     set name [$inst getName]
@@ -308,8 +315,8 @@ foreach inst [$block getInsts] {
     dict set kept $name 1
 }
 set removed 0
-foreach {name cell} $replaced_cells {
-    if {![dict exists $kept $name] && ![string match sg13g2_fill* $cell]} {
+foreach name [dict keys $replaced_cells] {
+    if {![dict exists $kept $name]} {
         incr removed
     }
 }
@@ -326,6 +333,15 @@ foreach inst [$block getInsts] {
     }
 }
 puts $summary "banned cells left: $left"
+
+set moved_macros 0
+dict for {name place} $macros {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [list {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]] ne $place} {
+        incr moved_macros
+    }
+}
+puts $summary "macros moved or changed: $moved_macros of [dict size $macros]"
 puts $summary [extract_and_time eco]
 close $summary
 
@@ -334,6 +350,6 @@ write_db $output.odb
 write_def $output.def
 write_verilog -remove_cells [concat $::fill_cells sg13g2_antennanp] $output.v
 puts [read [open $reports/eco_summary.rpt]]
-if {$left > 0 || $share > 3.0 || $unrouted > 0} {
-    error "late_kit: $left banned cells left, $share % changed, $unrouted unrouted nets"
+if {$left > 0 || $share > 3.0 || $unrouted > 0 || $moved_macros > 0} {
+    error "late_kit: $left banned cells left, $share % changed, $unrouted unrouted nets, $moved_macros macros moved"
 }
