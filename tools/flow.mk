@@ -52,6 +52,19 @@ define equivalence
 	  status=$$?; tail -n 5 $(abspath $(LOGS))/$(2).log; exit $$status
 endef
 
+# Equivalence of two netlists, register by register: $(1) golden, $(2) candidate, $(3) name of the run's folder
+NETLIST_EQUIV_DIR = $(shell readlink -m $(BUILD))/$(3)
+define netlist_equivalence
+	rm -rf $(NETLIST_EQUIV_DIR)
+	mkdir -p $(NETLIST_EQUIV_DIR)/in $(LOGS)
+	python3 tools/drop_port.py scan_out $(1) $(NETLIST_EQUIV_DIR)/in/golden.v
+	python3 tools/drop_port.py scan_out $(2) $(NETLIST_EQUIV_DIR)/in/candidate.v
+	cd $(NETLIST_EQUIV_DIR) && $(EQUIV_TOOL) in/golden.v in/candidate.v --top $(DESIGN) $(addprefix --lib ,$(LIB_SLOW)) \
+	  --mode strict --const scan_en=0 --clock clk --clock ring_clk --threads $(THREADS) --wall 1800 \
+	  --report report.json > $(abspath $(LOGS))/$(3).log 2>&1; status=$$?; tail -n 3 $(abspath $(LOGS))/$(3).log; \
+	  exit $$status
+endef
+
 # Simulation: $(1) top, $(2) sources, $(3) plusargs, $(4) log, $(5) more options; passes on exit 0 and a last line
 # of BENCH PASS. A netlist simulation adds $(NETLIST_SIM) for the kit's cell models without timing.
 NETLIST_SIM := -nospecify
