@@ -186,15 +186,24 @@ check-cases:
 	for file in tests/cases/*.vec $(BUILD_ROOT)/cases/*.vec; do cmp -s tests/cases/$$(basename $$file) $(BUILD_ROOT)/cases/$$(basename $$file) \
 	  || { echo "vector file out of date or extra: $$(basename $$file)"; exit 1; }; done
 
-# Equivalence of the routed netlist, and of the synthesized one, with the RTL
+# Equivalence of the routed netlist with the RTL, in two links
+# The routed repair resizes and buffers after routing, which the synthesis hints no longer cover, so the RTL is
+# proven against the routed netlist before the repair, and that netlist against the final one register by register.
 $(BUILD)/equiv.sum: $(BUILD)/final.odb FORCE
-	@$(call stamp,$(BUILD)/final.v $(RTL_FILES) tools/equiv.yaml tools/drop_port.py tools/flow.mk,$(PARAMETERS))
+	@$(call stamp,$(BUILD)/route.v $(RTL_FILES) tools/equiv.yaml tools/drop_port.py tools/flow.mk,$(PARAMETERS))
 
 $(BUILD)/equiv.pass: $(BUILD)/equiv.sum
-	$(call equivalence,$(BUILD)/final.v,equiv)
+	$(call equivalence,$(BUILD)/route.v,equiv)
 	touch $@
 
-equiv: $(BUILD)/equiv.pass
+$(BUILD)/equiv_final.sum: $(BUILD)/final.odb FORCE
+	@$(call stamp,$(BUILD)/route.v $(BUILD)/final.v tools/drop_port.py tools/flow.mk,)
+
+$(BUILD)/equiv_final.pass: $(BUILD)/equiv_final.sum
+	$(call netlist_equivalence,$(BUILD)/route.v,$(BUILD)/final.v,equiv_final)
+	touch $@
+
+equiv: $(BUILD)/equiv.pass $(BUILD)/equiv_final.pass
 
 $(BUILD)/equiv_synth.sum: $(BUILD)/synth.v FORCE
 	@$(call stamp,$< $(RTL_FILES) tools/equiv.yaml tools/drop_port.py tools/flow.mk,$(PARAMETERS))

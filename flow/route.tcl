@@ -52,3 +52,6 @@ set antennas [check_antennas -report_file $reports/antennas.rpt]
 puts $summary "antenna violations after detailed route: $antennas"
 close $summary
 puts [read [open $reports/route_summary.rpt]]
+
+# Netlist before the routed repair, the middle link of the equivalence proof
+write_verilog -remove_cells [concat $::fill_cells sg13g2_antennanp] $::env(OUTPUT).v
