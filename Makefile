@@ -27,6 +27,7 @@ comma := ,
 
 include tools/flow.mk
 include mk/checks.mk
+include mk/eco.mk
 
 .PHONY: all synth floorplan place cts route repair final gds views equiv equiv-synth early picture signoff bench lanes6 clean FORCE
 .PHONY: check-floorplan check-cases check-route
@@ -229,15 +230,16 @@ picture:
 	DEF_FILE=$(PICTURE_DEF) IMAGE_FILE=$(REPORTS)/picture/$(DESIGN).png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
-# Sign-off of the rebuilt layout, then the project's checks
-# The sign-off run empties its output folder when it starts, so the checks that read it come after it. Both run
-# even if the other fails.
+# Sign-off of the rebuilt layout, the project's checks, then the late kit ECO and its own sign-off
+# The sign-off run empties its output folder when it starts, so the checks that read it come after it. Every part
+# runs even if another fails.
 # The run writes its figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 6
 
-signoff: $(BUILD)/final.gds
+signoff: $(BUILD)/final.gds $(ECO_BUILD)/eco.gds
 	status=0; signoff run signoff/$(DESIGN).toml --record -j $(SIGNOFF_JOBS) || status=1; \
-	  $(MAKE) -k checks || status=1; exit $$status
+	  $(MAKE) -k checks || status=1; $(MAKE) eco-timing || status=1; \
+	  signoff run signoff/$(DESIGN)_eco.toml --record -j $(SIGNOFF_JOBS) || status=1; exit $$status
 
 # Testbench, one simulation for each run of the sign-off bench
 BENCH_TOP := $(call json,d["bench"]["top"])

@@ -24,13 +24,13 @@ $(LATE_KIT)/banned_cells.txt: $(ECO_BUILD)/late_kit.sum
 # Replacement, legalization, routing and repair
 # The script writes its database even when a limit fails, for inspection, so make drops it then.
 $(ECO_BUILD)/eco.sum: $(BUILD)/final.odb $(LATE_KIT)/banned_cells.txt FORCE
-	@$(call stamp,$< $(LATE_KIT_FILES) $(RCX_RULES) eco/late_kit.tcl eco/corner_rules.py $(ECO_REPAIR_HOOK) \
+	@$(call stamp,$< $(LATE_KIT_FILES) $(RCX_RULES) eco/late_kit.tcl scripts/rc_corners.py $(ECO_REPAIR_HOOK) \
 	  flow/config.tcl $(SDC_FUNC) mk/eco.mk tools/flow.mk,$(THREADS))
 
 $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.sum
 	mkdir -p $(ECO_REPORTS)/eco $(ECO_LOGS)
-	python3 eco/corner_rules.py --rules $(LATE_RULES) --name late --out $(ECO_RULES)
-	python3 eco/corner_rules.py --rules $(RCX_RULES) --name nominal --out $(ECO_RULES)
+	python3 scripts/rc_corners.py --rules $(LATE_RULES) --name late --out $(ECO_RULES)
+	python3 scripts/rc_corners.py --rules $(RCX_RULES) --name nominal --out $(ECO_RULES)
 	INPUT_DB=$(BUILD)/final.odb LATE_KIT=$(LATE_KIT) OUTPUT=$(ECO_BUILD)/eco REPORT_DIR=$(ECO_REPORTS)/eco \
 	  RULES_MAX=$(ECO_RULES)/late_max.rules RULES_MIN=$(ECO_RULES)/late_min.rules \
 	  SDC_FILE=$(SDC_FUNC) SDC_SCAN_FREE=1 ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK) THREADS=$(THREADS) \

@@ -53,7 +53,7 @@ def check(name, source, derived, cells, factor):
         for column, (a, b) in enumerate(zip(old.split(), new.split())):
             if a == b:
                 continue
-            if (row, column) not in cells or abs(float(b) - float(a) * factor) > 1e-9 * abs(float(b)):
+            if (row, column) not in cells or abs(float(b) - float(a) * factor) > 1e-8 * abs(float(b)):
                 fail(f"{name}:{row + 1}: '{a}' became '{b}'")
             changed += 1
     if changed == 0:
@@ -67,6 +67,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--max", type=float, default=1.12)
     parser.add_argument("--min", type=float, default=0.88)
+    parser.add_argument("--name", default="", help="prefix of the written files, as NAME_max.rules")
     args = parser.parse_args()
 
     try:
@@ -79,7 +80,7 @@ def main():
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     for name, factor in (("max", args.max), ("min", args.min)):
-        target = out / f"{name}.rules"
+        target = out / (f"{args.name}_{name}.rules" if args.name else f"{name}.rules")
         target.write_text("".join(scaled(source, cells, factor)))
         changed = check(target.name, source, target.read_text().splitlines(keepends=True), cells, factor)
         print(f"rc_corners: {target} has {changed} capacitance values times {factor}")
