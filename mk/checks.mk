@@ -38,7 +38,12 @@ count-banned:
 
 # Routed slack under the late kit
 # One session per corner, mode and rules file. A session that fails leaves no summary, so the report fails on it.
+# Each corner takes the rules as sign-off does: capacitance times 1.12 at slow and 0.88 at fast.
 LATE_KIT_TIMING := $(CHECKS)/late_kit_timing
+late_kit_rules_slow = $(LATE_KIT_TIMING)/rules/$(1)_max.rules
+late_kit_rules_typ = $(2)
+late_kit_rules_fast = $(LATE_KIT_TIMING)/rules/$(1)_min.rules
+LATE_KIT_RULES = $(LATE_KIT)/$(notdir $(RCX_RULES))
 
 late_kit_session = CORNER=$(1) MODE=$(2) RULES=$(3) RULES_FILE=$(4) SDC_FILE=constraints/$(2).sdc \
   INPUT_DB=$(BUILD)/final.odb REPORT_DIR=$(LATE_KIT_TIMING) THREADS=$(THREADS) \
@@ -48,9 +53,11 @@ late_kit_session = CORNER=$(1) MODE=$(2) RULES=$(3) RULES_FILE=$(4) SDC_FILE=con
 check-late-kit-timing: late-kit
 	rm -rf $(LATE_KIT_TIMING)
 	mkdir -p $(LATE_KIT_TIMING)
+	python3 scripts/rc_corners.py --rules $(RCX_RULES) --name nominal --out $(LATE_KIT_TIMING)/rules
+	python3 scripts/rc_corners.py --rules $(LATE_KIT_RULES) --name late --out $(LATE_KIT_TIMING)/rules
 	@$(foreach corner,slow typ fast,$(foreach mode,func shift,\
-	  $(call late_kit_session,$(corner),$(mode),nominal,$(RCX_RULES)) \
-	  $(call late_kit_session,$(corner),$(mode),late,$(LATE_KIT)/$(notdir $(RCX_RULES)))))
+	  $(call late_kit_session,$(corner),$(mode),nominal,$(call late_kit_rules_$(corner),nominal,$(RCX_RULES))) \
+	  $(call late_kit_session,$(corner),$(mode),late,$(call late_kit_rules_$(corner),late,$(LATE_KIT_RULES)))))
 	python3 scripts/late_kit_report.py --sessions $(LATE_KIT_TIMING) --design $(BUILD)/final.def \
 	  --out $(CHECKS)/late_kit_timing.rpt
 
