@@ -78,3 +78,8 @@ eco-timing: $(ECO_BUILD)/eco.odb
 # Sign-off of the ECO with its own configuration
 eco-signoff: $(ECO_BUILD)/eco.gds
 	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS)
+
+# Equivalence of the ECO netlist with the frozen one, register by register
+.PHONY: eco-equiv
+eco-equiv: $(ECO_BUILD)/eco.odb
+	$(call netlist_equivalence,$(BUILD)/final.v,$(ECO_BUILD)/eco.v,equiv_eco)
