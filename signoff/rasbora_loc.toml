@@ -108,3 +108,12 @@ reason = "in scan mode the reset synchronizers are bypassed, so scan controls ev
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches between clock gates on a scan chain, open while the clock of the flop before them is low"
+
+# Outline fixed at RTL freeze: 62 % utilization at 1.6:1 of the netlist of b6db90e, core 2817.60 x 1761.48 um
+[[goal]]
+figure = "die_width_um"
+max = 2857.92
+
+[[goal]]
+figure = "die_height_um"
+max = 1806.84
