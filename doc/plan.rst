@@ -661,6 +661,12 @@ launch registers
 Port budgets count from the mean clock arrival at the registers, so the port registers must lie close in the tree.
 Hold uses 50 ps of uncertainty at the slow and fast corners (fast: 1.32 V, -40 C).
 
+The kit gives one set of extraction rules, at nominal RC. Sign-off times the slow corner with every capacitance of
+those rules times 1.12 and the fast corner with 0.88. The flow derives both copies at build time
+(``scripts/rc_corners.py``), repairs the routed block once more on the 1.12 extraction, and extracts each corner of
+the hand-off views with the rules that sign-off uses for it. On the first routed layouts the 1.12 extraction read
+about 0.25 ns less setup slack than the nominal one, mostly on small cells that drive long wires.
+
 Stages rich in cells that the late kit bans (the Booth selectors of the multipliers, which map to
 ``sg13g2_a22oi_1``) should keep about 0.4 ns of slack in the frozen layout, because their replacements are slower and
 the ECO may touch only 3 % of the other cells.
@@ -970,6 +976,26 @@ The first synthesis holds about 24,000 banned instances, nearly all ``sg13g2_a22
 products (see the run record of the first synthesis). The SRAM inputs meet hold by construction and the gated and free branches of the
 clock tree have the same depth, so little hold repair is expected without the two delay cells.
 
+``make eco`` runs ``eco/late_kit.tcl`` on the frozen ``final.odb`` with the late kit's Liberty and estimates. Each
+banned cell is rebuilt from allowed ones at its own place, with the added stage on the input pair that has more setup
+slack:
+
+=========================  ===============================================
+banned cell                replacement
+=========================  ===============================================
+``sg13g2_a22oi_1``         ``sg13g2_and2_1`` into ``sg13g2_a21oi_1``
+``sg13g2_a221oi_1``        ``sg13g2_a21o_1`` into ``sg13g2_a21oi_1``
+``sg13g2_dlygate4sd2_1``   ``sg13g2_dlygate4sd1_1``
+``sg13g2_dlygate4sd3_1``   two ``sg13g2_dlygate4sd1_1`` in series
+``sg13g2_mux4_1``          three ``sg13g2_mux2_1``
+=========================  ===============================================
+
+Every other cell stays locked while the new ones are legalized. The touched nets are rerouted incrementally, and the
+routed repair then works on the late rules at the sign-off corners' capacitance (1.12 for setup at slow, 0.88 for
+hold at fast). The script counts cells added, removed and resized beyond the replacement against the 3 % bound, and
+fails on a banned cell left, a moved macro, a router violation or an unrouted net. ``signoff/rasbora_loc_eco.toml``
+signs the result off with the late kit's LEF, Liberty and rules, and a ``[frozen]`` table for pins and outline.
+
 Project checks
 --------------
 
@@ -1082,6 +1108,26 @@ length onward, ``out_valid``, ``bus_out_valid``, ``bus_out_last`` and ``scan_out
 of ``clk``, and ``ring_out_valid`` and ``ring_out_start`` on every falling edge of ``ring_clk``. Any unknown value
 fails.
 
+Clock tree and utilization
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-clock-tree`` runs ``scripts/check_clock_tree.tcl`` in OpenSTA once for each corner, on the sign-off
+run's netlist, parasitics and DEF, with propagated clocks. It takes the late arrival at every register, latch and
+SRAM clock pin (from the falling edge for the inverted-clock registers), and reports the insertion delay, the skew
+over all sinks, the mean arrival of each clock-gate branch, and the skew inside each port group (the registers on
+the west inputs, on ``out_*``, on ``bus_in_*`` and on ``bus_out_*``). Utilization is the cell area without fill and
+antenna diodes, plus the SRAMs, over the core. The targets of section Tree targets hold at the slow corner. A clock
+net without parasitics, a DEF that lacks a cell of the netlist, or an unreadable input fails the check.
+
+Late kit timing record
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-late-kit-timing`` derives the late kit, then extracts the routed database once with the kit's rules and
+once with the raised ones, and times each in ``func`` and ``shift`` at the slow, typical and fast corners, one corner
+and rules file per session (``scripts/late_kit_timing.tcl``). ``scripts/late_kit_report.py`` collects the twelve
+summaries and the banned instances of the routed DEF into one table. Negative slack under the late kit is recorded
+and does not fail the check, because the ECO repairs it. A missing or unreadable summary fails.
+
 Runs
 ~~~~
 
@@ -1092,18 +1138,25 @@ Late kit                              On the installed kit: 10 LEF, 838 rules an
                                       5 cells marked in each of 3 Liberty files, self check passed.
                                       openroad reads the LEF, the Liberty files and the rules.
 TopMetal2                             Test layouts (one shape in the block, 3 um lines over 60 um) fail as
-                                      they should. A stock flow layout of a small design with a TopMetal2 ring
-                                      fails on 160 shapes. Not yet run on the block's GDS.
-Electromigration                      Hand-made grid passes, 2.5 mA/um on a Metal5 strap fails. On the stock
-                                      flow's small design the whole grid was read from its DEF. Not yet run
-                                      on the block.
+                                      they should. The block's GDS of commit 46f0d95 has no TopMetal2 shape.
+Electromigration                      Hand-made grid passes, 2.5 mA/um on a Metal5 strap fails. On the block
+                                      of commit 46f0d95 the worst are Metal1 at 0.52 of 1 mA/um and Via1 to
+                                      Via4 at 0.013 of 0.4 mA a cut.
 Clock slew                            Hand-written netlist and SPEF: no limit, a loose limit and a tight one
-                                      behave as specified. Not yet run on the block.
+                                      behave as specified. On the block of commit 46f0d95 the worst slew is
+                                      0.160 ns at slow, and the SDC sets no limit.
+Clock tree and utilization            A planted late branch, a late port register, a slow root, a missing
+                                      SPEF and a stale DEF fail. On the block of commit 46f0d95 it fails at
+                                      slow: skew 0.231 ns, branch means 0.139 ns, bus output registers
+                                      0.149 ns (insertion 3.375 ns and utilization 66.9 % pass).
+Late kit timing record                Missing, cut and swapped summaries fail. On the block of commit
+                                      46f0d95: 23,317 banned cells, setup at slow -0.184 ns under the late
+                                      kit against +0.066 ns with the kit's rules.
 Scan shift                            Placed and stitched DEF: 17 chains, 18,381 flip-flops, 1,136 to 1,138
                                       cycles on the clk chains and 188 on the ring chain, every bit arrived.
-                                      A cut link and an inverted link fail.
+                                      A cut link and an inverted link fail. The final netlist of commit
+                                      46f0d95 (18,393 flip-flops) passes.
 Four-state                            Synthesized netlist passes. With the core reset synchronizer's reset
-                                      tied to X, out_valid and the bus outputs go unknown. On the placed and
-                                      stitched netlist ``scan_out`` is unknown from reset on, because the chains
-                                      end on data registers without reset.
+                                      tied to X, out_valid and the bus outputs go unknown. The final netlist of
+                                      commit 46f0d95 passes.
 ===================================== =========================================================================

@@ -10,8 +10,14 @@ Date         Commit     Stage        WNS ns  TNS ns    Hold ns   Overflow   DRC 
 2026-12-24   b0cc09a    synthesis    n/a     n/a       n/a       n/a        n/a       2.212 cells  synth_first.rst
 2026-12-24   5fd9521    placement    +0.066  0         +0.35 [1] none [2]   not run   2.556 cells  place_first.rst
 2026-12-24   97caaef    sign-off     +0.029  0         +0.071    none [3]   0 [4]     2.704 cells  route_first.rst
+2026-12-24   e1cd889    sign-off [5] n/a     n/a       n/a       none [3]   n/a       n/a          signoff_freeze.rst
+2026-12-24   2e666fa    sign-off [5] -0.111  -0.228    n/a       none [3]   n/a       n/a          signoff_freeze.rst
+2026-12-24   46f0d95    sign-off     +0.092  0         +0.120    none [3]   0 [4]     2.729 cells  signoff_freeze.rst
+2026-12-24   047c5bc    late ECO     +0.065  0         +0.094    none [6]   0 [7]     n/a          signoff_freeze.rst
 ============ ========== ============ ======= ========= ========= ========== ========= ============ =====================
 
 [1] Run 8 of the placement record, ideal clocks. [2] Congestion estimate of the placer, no global route.
 [3] No gcell edge short of tracks at global route. [4] Router and KLayout DRC of the sign-off run, whose figures
 fill the row.
+[5] Stopped after the check that failed (crossings, then slack). [6] Incremental global route of the ECO.
+[7] Router DRC of the ECO; its figures are the router's extraction with the late rules, not a sign-off run's.
