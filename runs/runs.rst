@@ -21,3 +21,6 @@ Date         Commit     Stage        WNS ns  TNS ns    Hold ns   Overflow   DRC 
 fill the row.
 [5] Stopped after the check that failed (crossings, then slack). [6] Incremental global route of the ECO.
 [7] Router DRC of the ECO; its figures are the router's extraction with the late rules, not a sign-off run's.
+
+``signoff.csv`` beside this file is written by the sign-off command's ``--record`` option in ``make signoff``. It holds
+the figures of the whole run on the layout of commit ``46f0d95`` (record ``signoff_freeze.rst``).

@@ -2,10 +2,29 @@
 # Late kit timing table on hand-written session summaries and a small routed DEF
 set -u
 work=${1:-build/rasbora_loc/checks/test_late_kit_timing}
-here=tests/late_kit_timing
 rm -rf "$work"
 mkdir -p "$work/good"
 status=0
+
+# A small placed design with three kinds of banned cell, written here so that no layout file is kept in the tree
+cat > "$work/tiny.def" <<DEF
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN tiny ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 20160 15120 ) ;
+COMPONENTS 7 ;
+    - u_select sg13g2_mux4_1 + PLACED ( 480 3780 ) N ;
+    - u_lane.u_sum sg13g2_a22oi_1 + PLACED ( 480 7560 ) FS ;
+    - u_lane.u_sum2 sg13g2_a22oi_1 + PLACED ( 5280 7560 ) FS ;
+    - u_lane.u_hold sg13g2_dlygate4sd3_1 + PLACED ( 480 11340 ) N ;
+    - u_lane.u_drive sg13g2_buf_1 + PLACED ( 5280 3780 ) N ;
+    - u_lane.q_reg sg13g2_dfrbpq_1 + PLACED ( 8160 11340 ) N ;
+    - FILLER_0_0 sg13g2_fill_1 + PLACED ( 10080 3780 ) N ;
+END COMPONENTS
+END DESIGN
+DEF
 
 # Every session of a full run, in which the late rules cost 20 ps of setup slack at the slow corner in functional mode
 for corner in slow typ fast; do
@@ -43,28 +62,28 @@ expect() {
     fi
 }
 
-expect pass good good $here/tiny.def "PASS 12 sessions"
-expect pass good good $here/tiny.def "recorded, not failed): setup at slow func$"
-expect pass good good $here/tiny.def "late_kit_timing: sg13g2_a22oi_1  *2$"
-expect pass good good $here/tiny.def "late_kit_timing: slow  *func  *0.012  *-0.008  *-0.020 "
+expect pass good good $work/tiny.def "PASS 12 sessions"
+expect pass good good $work/tiny.def "recorded, not failed): setup at slow func$"
+expect pass good good $work/tiny.def "late_kit_timing: sg13g2_a22oi_1  *2$"
+expect pass good good $work/tiny.def "late_kit_timing: slow  *func  *0.012  *-0.008  *-0.020 "
 
 copy missing
 rm "$work/missing/typ_shift_late.summary"
-expect fail missing missing $here/tiny.def "FAIL missing session summary .*typ_shift_late.summary"
+expect fail missing missing $work/tiny.def "FAIL missing session summary .*typ_shift_late.summary"
 
 copy cut
 echo "fast func nominal: setup WNS 0.012 ns, TNS" > "$work/cut/fast_func_nominal.summary"
-expect fail cut cut $here/tiny.def "FAIL unparsable session summary .*fast_func_nominal.summary"
+expect fail cut cut $work/tiny.def "FAIL unparsable session summary .*fast_func_nominal.summary"
 
 copy empty
 : > "$work/empty/slow_shift_nominal.summary"
-expect fail empty empty $here/tiny.def "FAIL unparsable session summary .*slow_shift_nominal.summary"
+expect fail empty empty $work/tiny.def "FAIL unparsable session summary .*slow_shift_nominal.summary"
 
 copy swapped
 cp "$work/good/fast_shift_nominal.summary" "$work/swapped/fast_shift_late.summary"
-expect fail swapped swapped $here/tiny.def "FAIL .*fast_shift_late.summary holds the session fast shift nominal"
+expect fail swapped swapped $work/tiny.def "FAIL .*fast_shift_late.summary holds the session fast shift nominal"
 
-grep -v "^COMPONENTS\|^END COMPONENTS" $here/tiny.def > "$work/no_components.def"
+grep -v "^COMPONENTS\|^END COMPONENTS" $work/tiny.def > "$work/no_components.def"
 expect fail no_components good "$work/no_components.def" "FAIL banned count: no COMPONENTS"
 expect fail absent good "$work/absent.def" "FAIL banned count: missing"
 
