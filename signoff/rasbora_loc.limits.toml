@@ -85,3 +85,8 @@ max = 14.0
 [[goal]]
 figure = "bench_update_cycles"
 max = 32.0
+
+# outline fixed at RTL freeze: 62 % starting utilization at 1.6:1, core 2817.60 x 1761.48 um with a 20 um margin
+[[goal]]
+figure = "die_area_um2"
+max = 5163900.0
