@@ -19,12 +19,16 @@ endef
 # Hook of the routed repair, which uses laypnr's own commands
 ROUTED_REPAIR_HOOK := tools/hooks/routed_repair.tcl
 
+# Hook that has the estimates take the slow corner's extraction rules
+ESTIMATE_HOOK := tools/hooks/estimate_rules.tcl
+
 # Layout stage: $(1) stage, $(2) its scripts, $(3) input netlist or database, $(4) more settings
 define layout_stage
 	mkdir -p $(REPORTS)/$(1) $(LOGS)
 	$(4) DESIGN=$(DESIGN) PROJECT_DIR=$(CURDIR) BUILD_DIR=$(abspath $(BUILD)) STAGE=$(1) \
 	  $(if $(filter %.v,$(3)),INPUT_NETLIST,INPUT_DB)=$(3) OUTPUT=$(BUILD)/$(1) REPORT_DIR=$(REPORTS)/$(1) \
 	  STAGE_SCRIPTS="$(2)" SDC_FILE=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) SDC_SCAN_FREE=1 THREADS=$(THREADS) \
+	  ESTIMATE_HOOK=$(ESTIMATE_HOOK) ESTIMATE_RULES=$(abspath $(RC_DIR)/max.rules) \
 	  $(LAYOUT_TOOL) -exit -threads $(THREADS) flow/stage.tcl \
 	  > $(LOGS)/$(1).log 2>&1 || { tail -n 30 $(LOGS)/$(1).log; exit 1; }
 endef
