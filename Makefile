@@ -79,25 +79,6 @@ $(BUILD)/place.odb: $(BUILD)/place.sum
 
 place: $(BUILD)/place.odb
 
-# Clock tree and routing
-CTS_SCRIPTS := flow/cts.tcl flow/report_clocks.tcl
-ROUTE_SCRIPTS := flow/route.tcl
-
-$(BUILD)/cts.sum: $(BUILD)/place.odb FORCE
-	@$(call stamp,$< $(CTS_SCRIPTS) flow/stage.tcl flow/config.tcl $(SDC_FUNC) tools/flow.mk,$(THREADS))
-
-$(BUILD)/cts.odb: $(BUILD)/cts.sum
-	$(call layout_stage,cts,$(CTS_SCRIPTS),$(BUILD)/place.odb)
-
-$(BUILD)/route.sum: $(BUILD)/cts.odb FORCE
-	@$(call stamp,$< $(ROUTE_SCRIPTS) flow/stage.tcl flow/config.tcl $(SDC_FUNC) tools/flow.mk,$(THREADS))
-
-$(BUILD)/route.odb: $(BUILD)/route.sum
-	$(call layout_stage,route,$(ROUTE_SCRIPTS),$(BUILD)/cts.odb)
-
-cts: $(BUILD)/cts.odb
-route: $(BUILD)/route.odb
-
 # Extraction rules of the sign-off corners: capacitance times 1.12 (slow) and 0.88 (fast)
 RC_DIR := $(BUILD_ROOT)/rc
 KIT_RULES := $(call flow_setting,$$::rcx_rules)
@@ -111,11 +92,32 @@ $(RC_DIR)/rules.sum: FORCE
 $(RC_DIR)/max.rules: $(RC_DIR)/rules.sum
 	python3 scripts/rc_corners.py --rules $(KIT_RULES) --out $(RC_DIR)
 
+# Clock tree and routing
+CTS_SCRIPTS := flow/cts.tcl flow/report_clocks.tcl
+ROUTE_SCRIPTS := flow/route.tcl
+
+$(BUILD)/cts.sum: $(BUILD)/place.odb $(RC_DIR)/max.rules FORCE
+	@$(call stamp,$< $(RC_DIR)/max.rules $(ESTIMATE_HOOK) $(CTS_SCRIPTS) flow/stage.tcl flow/config.tcl $(SDC_FUNC) \
+	  tools/flow.mk,$(THREADS))
+
+$(BUILD)/cts.odb: $(BUILD)/cts.sum
+	$(call layout_stage,cts,$(CTS_SCRIPTS),$(BUILD)/place.odb)
+
+$(BUILD)/route.sum: $(BUILD)/cts.odb $(RC_DIR)/max.rules FORCE
+	@$(call stamp,$< $(RC_DIR)/max.rules $(ESTIMATE_HOOK) $(ROUTE_SCRIPTS) flow/stage.tcl flow/config.tcl $(SDC_FUNC) \
+	  tools/flow.mk,$(THREADS))
+
+$(BUILD)/route.odb: $(BUILD)/route.sum
+	$(call layout_stage,route,$(ROUTE_SCRIPTS),$(BUILD)/cts.odb)
+
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+
 # Repair on the routed and extracted block
 REPAIR_SCRIPTS := flow/repair.tcl
 
 $(BUILD)/repair.sum: $(BUILD)/route.odb $(RC_DIR)/max.rules FORCE
-	@$(call stamp,$< $(RC_DIR)/max.rules $(REPAIR_SCRIPTS) $(ROUTED_REPAIR_HOOK) flow/stage.tcl flow/config.tcl \
+	@$(call stamp,$< $(RC_DIR)/max.rules $(ESTIMATE_HOOK) $(REPAIR_SCRIPTS) $(ROUTED_REPAIR_HOOK) flow/stage.tcl flow/config.tcl \
 	  $(SDC_FUNC) tools/flow.mk,$(THREADS))
 
 $(BUILD)/repair.odb: $(BUILD)/repair.sum
@@ -128,7 +130,8 @@ repair: $(BUILD)/repair.odb
 FINAL_SCRIPTS := flow/final.tcl
 
 $(BUILD)/final.sum: $(BUILD)/repair.odb FORCE
-	@$(call stamp,$< $(FINAL_SCRIPTS) flow/stage.tcl flow/config.tcl $(SDC_FUNC) tools/flow.mk,$(THREADS))
+	@$(call stamp,$< $(RC_DIR)/max.rules $(ESTIMATE_HOOK) $(FINAL_SCRIPTS) flow/stage.tcl flow/config.tcl $(SDC_FUNC) \
+	  tools/flow.mk,$(THREADS))
 
 $(BUILD)/final.odb: $(BUILD)/final.sum
 	$(call layout_stage,final,$(FINAL_SCRIPTS),$(BUILD)/repair.odb)

@@ -78,7 +78,9 @@ set ::place_density 0.70
 # Clock tree
 set ::cts_buffer sg13g2_buf_8
 set ::cts_cluster_size 8
-set ::cts_buffer_distance 100
+# Buffers up to 450 um apart on the long runs to the gates: at 150 um the tree was 22 to 24 levels deep, 3.4 ns at
+# slow, and its branches drifted apart after routing.
+set ::cts_buffer_distance 450
 
 # Repair
 # The SRAM's hold window needs this margin at the fast corner.

@@ -23,6 +23,14 @@ if {$::env(STAGE) ni {floorplan place cts}} {
 read_sdc $::env(SDC_FILE)
 source $::platform_dir/setRC.tcl
 
+# Wire estimates from the clock tree on
+# The tree is balanced and the routed block repaired on estimates, so these take the slow sign-off corner's
+# extraction rules. With the platform's wire values the tree builder saw clock wires about 40 % slower than routed,
+# and its branches came apart after routing.
+if {$::env(STAGE) ni {floorplan place}} {
+    source $::env(ESTIMATE_HOOK)
+}
+
 foreach script $::env(STAGE_SCRIPTS) {
     source $script
 }
