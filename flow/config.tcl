@@ -63,6 +63,13 @@ set ::macro_halo 20.0
 # Power grid
 set ::grid_layers {Metal1 Metal5 TopMetal1}
 
+# Chip's TopMetal2 grid over the block
+# Straps run east-west, VDD and VSS alternating every 100.8 um, and feed the block where they cross its TopMetal1
+# straps. Centre lines of the first strap of each net are counted from the die's south edge.
+set ::chip_tm2_width 10.0
+set ::chip_tm2_pitch 201.6
+set ::chip_tm2_first {VDD 75.6 VSS 176.4}
+
 # Scan
 set ::scan_chains 17
 set ::scan_flop_map {

@@ -1,5 +1,5 @@
 # Rasbora-LOC, implementation side of the sign-off configuration
-include = "signoff/rasbora_loc.limits.toml"
+include = ["signoff/rasbora_loc.limits.toml", "signoff/rasbora_loc_sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -117,3 +117,9 @@ max = 2857.92
 [[goal]]
 figure = "die_height_um"
 max = 1806.84
+
+# Static drop: the block's share of the specification's 3 % per rail, since the chip's own grid above the block
+# adds to it. The feed points are the crossings with the chip's TopMetal2 straps (signoff/rasbora_loc_sources.toml).
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.0
