@@ -1,5 +1,5 @@
 # Rasbora-LOC after the late kit ECO, signed off on the updated kit
-include = "signoff/rasbora_loc.limits.toml"
+include = ["signoff/rasbora_loc.limits.toml", "signoff/rasbora_loc_sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -31,8 +31,8 @@ rcx = "build/late_kit/IHP_rcx_patterns.rules"
 
 [frozen]
 start = "build/rasbora_loc/final.def"
-keep = ["pins", "pin_order", "outline"]
-reason = "the late kit ECO replaces banned cells and repairs timing; SRAMs, pins and outline stay as frozen"
+keep = ["pins", "pin_order", "outline", "clock_tree"]
+reason = "the late kit ECO replaces banned cells and repairs timing; SRAMs, pins, outline and the clock tree stay as frozen"
 
 [[mode]]
 name = "func"
@@ -139,3 +139,9 @@ reason = "lockup latches between clock gates on a scan chain, open while the clo
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_removed + cells_resized"
+
+# Static drop: the block's share of the specification's 3 % per rail, since the chip's own grid above the block
+# adds to it. The feed points are the crossings with the chip's TopMetal2 straps (signoff/rasbora_loc_sources.toml).
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.0
