@@ -22,6 +22,9 @@ ROUTED_REPAIR_HOOK := tools/hooks/routed_repair.tcl
 # Hook that has the estimates take the slow corner's extraction rules
 ESTIMATE_HOOK := tools/hooks/estimate_rules.tcl
 
+# Usage of every gcell after a new global route of the routed database, for the congestion map
+CONGESTION_DUMP_HOOK := tools/hooks/congestion_dump.tcl
+
 # Layout stage: $(1) stage, $(2) its scripts, $(3) input netlist or database, $(4) more settings
 define layout_stage
 	mkdir -p $(REPORTS)/$(1) $(LOGS)
