@@ -29,7 +29,7 @@ include tools/flow.mk
 include mk/checks.mk
 include mk/eco.mk
 
-.PHONY: all synth floorplan place cts route repair final gds views equiv equiv-synth early picture signoff bench lanes6 clean FORCE
+.PHONY: all synth floorplan place cts route repair final gds views equiv equiv-synth early picture congestion-map signoff bench lanes6 clean FORCE
 .PHONY: check-floorplan check-cases check-route
 all: place
 
@@ -238,14 +238,32 @@ EARLY_INPUT = $(firstword $(wildcard $(BUILD)/place.def) $(BUILD)/synth.v)
 early: $(BUILD)/synth.v
 	signoff run signoff/$(DESIGN).toml --early $(EARLY_INPUT)
 
-# Layout picture
+# Layout picture and congestion map
+# Both read the build as it stands and never start a layout stage, so they have no layout prerequisites.
 PICTURE_DEF = $(lastword $(wildcard $(BUILD)/floorplan.def $(BUILD)/place.def $(BUILD)/cts.def $(BUILD)/route.def \
   $(BUILD)/final.def))
+PICTURE_WIDTH ?= 800
 
 picture:
+	test -n "$(PICTURE_DEF)" || { echo "FAIL: no layout DEF in $(BUILD)"; exit 1; }
 	mkdir -p $(REPORTS)/picture
-	DEF_FILE=$(PICTURE_DEF) IMAGE_FILE=$(REPORTS)/picture/$(DESIGN).png QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_init flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	python3 flow/picture.py --def $(PICTURE_DEF) --lef $(CELL_LEF) $(SRAM_LEF) --macro $(SRAM_MASTER) \
+	  --width $(PICTURE_WIDTH) --out $(REPORTS)/picture/$(DESIGN).png --legend $(REPORTS)/picture/$(DESIGN)_legend.rst
+
+# The map routes the routed database again to read the usage of every gcell, which takes seconds, on fewer threads
+# than a layout stage.
+CONGESTION := $(REPORTS)/congestion
+CONGESTION_THREADS ?= 4
+
+congestion-map:
+	test -f $(BUILD)/route.odb || { echo "FAIL: no $(BUILD)/route.odb"; exit 1; }
+	mkdir -p $(CONGESTION) $(LOGS)
+	INPUT_DB=$(BUILD)/route.odb SDC_FILE=$(SDC_FUNC) OUTPUT=$(CONGESTION)/gcells.txt THREADS=$(CONGESTION_THREADS) \
+	  $(call layout_script,$(CONGESTION_DUMP_HOOK),$(LOGS)/congestion_dump.log) \
+	  || { tail -n 20 $(LOGS)/congestion_dump.log; exit 1; }
+	python3 flow/congestion_map.py --gcells $(CONGESTION)/gcells.txt \
+	  $(addprefix --markers ,$(wildcard $(REPORTS)/route/congestion_repair.rpt)) --width $(PICTURE_WIDTH) \
+	  --out $(CONGESTION)/$(DESIGN)_congestion.png --summary $(CONGESTION)/summary.txt
 
 # Sign-off of the rebuilt layout, the project's checks, then the late kit ECO and its own sign-off
 # The sign-off run empties its output folder when it starts, so the checks that read it come after it. Every part
