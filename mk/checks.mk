@@ -20,7 +20,7 @@ SIGNOFF_CORNER_typ := typ_1p20V_25C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
 
 .PHONY: late-kit count-banned check-tm2 check-em check-clock-slew check-clock-tree check-scan check-xprop
-.PHONY: check-late-kit-timing checks
+.PHONY: check-late-kit-timing checks growth path-classes
 .PHONY: checks-test test-scan test-xprop
 
 checks: check-tm2 check-em check-clock-slew check-clock-tree check-scan check-xprop check-late-kit-timing
@@ -120,7 +120,7 @@ check-xprop:
 	$(call simulate,xprop_tb,$(XPROP_NETLIST) scripts/xprop_sim.sv,,$(CHECKS)/xprop/simulation.log)
 
 # Tests of the checks on inputs with known faults
-CHECK_TESTS := late_kit tm2 em clock_slew late_kit_timing clock_tree supply_sources
+CHECK_TESTS := late_kit tm2 em clock_slew late_kit_timing clock_tree supply_sources growth
 
 # $(1) command that must fail, $(2) logs, $(3) expected message
 expect_failure = if { $(1); } > $(firstword $(2)) 2>&1; then echo "passed on a planted fault, see $(2)"; exit 1; fi; \
@@ -153,3 +153,27 @@ test-xprop: $(XPROP_NETLIST)
 checks-test: test-scan test-xprop
 	status=0; for test in $(CHECK_TESTS); do \
 	  sh tests/$$test/run.sh $(CHECKS)/test_$$test || status=1; done; exit $$status
+
+# Growth of the cell count and area after synthesis, by class and unit
+# Clock arrivals at the hold cells come from the sign-off run's fast corner, when there is one.
+GROWTH_STAGES = $(BUILD)/synth.v $(wildcard $(foreach stage,floorplan place cts route repair final,$(BUILD)/$(stage).def))
+GROWTH_TIMING = $(wildcard $(SIGNOFF_OUT)/timing/func/$(SIGNOFF_CORNER_fast)/sta.tsv)
+
+growth:
+	mkdir -p $(CHECKS)
+	python3 scripts/cell_growth.py --lef $(CELL_LEF) --lef $(SRAM_LEF) $(if $(GROWTH_TIMING),--timing $(GROWTH_TIMING)) \
+	  $(GROWTH_STAGES) > $(CHECKS)/growth.rpt || { cat $(CHECKS)/growth.rpt; exit 1; }
+	cat $(CHECKS)/growth.rpt
+
+# Worst setup and hold endpoints of the sign-off run by class, the worst paths timed again for cell and wire delay
+PATH_DETAIL ?= 10
+
+path-classes:
+	mkdir -p $(CHECKS)
+	python3 scripts/path_classes.py $(SIGNOFF_OUT)/timing --paths $(PATH_DETAIL) --design $(DESIGN) \
+	  --netlist $(SIGNOFF_OUT)/layout/final.v --sdc $(SDC_FUNC) \
+	  --spef-slow $(SIGNOFF_OUT)/parasitics/$(SIGNOFF_CORNER_slow).spef \
+	  --spef-fast $(SIGNOFF_OUT)/parasitics/$(SIGNOFF_CORNER_fast).spef \
+	  --liberty-slow "$(call CORNER_LIBS,slow)" --liberty-fast "$(call CORNER_LIBS,fast)" \
+	  > $(CHECKS)/path_classes.rpt || { cat $(CHECKS)/path_classes.rpt; exit 1; }
+	cat $(CHECKS)/path_classes.rpt
