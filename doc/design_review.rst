@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work started, by engineers who had no part in it.
 Each finding below came with a failing case. A second set of cases (rows S1 to S5) came from a later reading of the
-plan and the requirements. The last column names the testbench run (``+test=NAME``) or flow run that covers the
+plan and the requirements, and a third (rows F1 to F5) from a review of the routed layout at RTL freeze. The last column names the testbench run (``+test=NAME``) or flow run that covers the
 finding. Where that run does not pass yet, the pending lists say so.
 
 ==== ======== ============================================= ================================================= ==========================
@@ -70,4 +70,26 @@ S4   medium   Restart or lane enable at ``chirp_start``     A restart or enable 
 S5   medium   The ring reports a write as done before its   Done moves to data1 and is set only when the      ``ring``
               data has arrived, so a reset in the gap       whole frame has arrived and the write has taken
               loses it silently.                            effect.
+F1   medium   At slow the clock tree misses its targets:    The stages from the clock tree on estimate wires  closure record, clock
+              ``clk`` skew 0.231 ns against 0.15, spread    from the slow corner's extraction rules, which    tree attempts 1 to 8;
+              of the gate branches' means 0.139 against     the routed wires match. The tree is built with    ``make check-clock-tree``
+              0.075, bus_out registers 0.149 against 0.10.  buffers up to 450 um apart and a skew bound of    on the closure sign-off
+              The builder balanced on clock wires about     0.08 ns, 13 to 17 levels instead of 22 to 24.     run's parasitics
+              40 % slower than routed.
+F2   medium   The drop of 0.14 % feeds every TopMetal1      Feed points at the crossings with the chip's      closure sign-off run,
+              strap over its whole length, more than the    assumed TopMetal2 grid (10 um straps, VDD and     check ``ir`` and goal
+              chip gives.                                   VSS alternating every 100.8 um), and a goal of    ``ir_drop_pct``;
+                                                            1 %, the block's share of the 3 %.                ``make check-em``
+F3   low      The README's picture shows straps and SRAMs   Picture of the routed block with cells coloured   ``make picture``,
+              only: no unit or pin can be seen.             by unit, SRAMs outlined, pins drawn and a         ``make congestion-map``
+                                                            legend; a congestion map of the global route.
+F4   medium   Cells grow 19 % and area 23 % from            Growth broken down by stage, class and unit       ``make growth``, closure
+              synthesis to placement, and no record says    (``make growth``). The shorter tree halved the    record
+              what was added.                               hold buffers on the output ports. The scan swap
+                                                            and the wire-length buffers on the bus and the
+                                                            SRAM-to-lane runs stay, since the data flow sets
+                                                            those distances.
+F5   medium   Setup at +0.092 ns is thin, and no record     Worst endpoints grouped by class                  ``make path-classes``,
+              says which class of path binds.               (``make path-classes``); the closure record names closure record
+                                                            the binding class and the next fix.
 ==== ======== ============================================= ================================================= ==========================

@@ -842,6 +842,14 @@ The grid has three parts:
 
 The block draws nothing on TopMetal2, which is the chip's.
 
+The chip feeds the block from its own TopMetal2 straps. We assume straps 10 um wide running east-west, with VDD and
+VSS alternating every 100.8 um (each net every 201.6 um, the first VDD centre line 75.6 um and the first VSS centre
+line 176.4 um above the die's south edge). Lines 90.8 um apart keep the kit's TM2.bR spacing with room to spare. The
+block is fed only where these straps cross its TopMetal1 straps of the same net: 257 points on VDD and 224 on VSS.
+``scripts/supply_sources.py`` derives the points from the placed straps into ``signoff/rasbora_loc_sources.toml``,
+which both sign-off configurations include, and ``make check-floorplan`` fails when that file no longer matches the
+straps. The settings are in ``flow/config.tcl``.
+
 Metal5 carries supply only over the SRAMs. Over the cell rows a Metal5 strap runs along the rails and could reach
 them only through vias along its whole length, which would close Metal2 to Metal4 to vertical wires; the power grid
 generator also fails on such straps (PDN-0179).
@@ -850,7 +858,8 @@ Strap pitch
 ~~~~~~~~~~~
 
 The requirement is a static drop of at most 3 % (36 mV) per rail at the typical corner. The chip's own grid above
-the block's pins takes part of that, so we hold the block to about a third, 12 mV.
+the block's pins takes part of that, so we hold the block to about a third, 12 mV. Sign-off holds the block to this
+share with a goal of 1 % on its drop figure, measured at the feed points above.
 
 The placed design draws about 210 mW at the typical corner with 15 % switching activity (175 mA). Over the
 4.92 mm2 core that is 0.036 uA/um2 on average; we allow three times that in dense logic. A VDD rail serves one row
@@ -917,6 +926,21 @@ ring_clk skew                                              0.15 ns
 
 The insertion delay is bounded to keep the tree's power down and the branches that launch and capture do not share
 short, since the 5 % derates act on those. Utilization of the final core (cells without fill, plus the SRAMs) must stay between 55 % and 75 %.
+
+Tree construction
+~~~~~~~~~~~~~~~~~
+
+The tree builder balances branches on its own wire estimates, so those estimates must match the routed wires. From
+the clock tree on, every layout stage estimates wires from the slow sign-off corner's extraction rules (the kit's
+rules with the capacitance times 1.12). With the platform's default wire values the builder saw clock wires about
+40 % slower than the extraction of the routed block, so the long branches to the SRAM columns came out 120 to 155 ps
+earlier than it had planned, and the branches spread apart.
+
+The builder may also place its buffers up to 450 um apart. At 150 um the tree to the 18,260 ``clk`` sinks was 22 to
+24 levels deep and took 3.4 ns at slow. At 450 um it is 13 to 17 levels deep, about 2.2 ns, and leaves fewer
+unshared stages for the derates to act on. The skew bound given to the builder is 0.08 ns, about half the target,
+because the builder keeps part of its bound back for routing. The attempts that led to these settings are in the
+closure record (``runs/signoff_closure.rst``).
 
 Scan
 ----
@@ -994,7 +1018,8 @@ Every other cell stays locked while the new ones are legalized. The touched nets
 routed repair then works on the late rules at the sign-off corners' capacitance (1.12 for setup at slow, 0.88 for
 hold at fast). The script counts cells added, removed and resized beyond the replacement against the 3 % bound, and
 fails on a banned cell left, a moved macro, a router violation or an unrouted net. ``signoff/rasbora_loc_eco.toml``
-signs the result off with the late kit's LEF, Liberty and rules, and a ``[frozen]`` table for pins and outline.
+signs the result off with the late kit's LEF, Liberty and rules, and a ``[frozen]`` table for pins, pin order,
+outline and the clock tree, which the ECO leaves as it is.
 
 Project checks
 --------------

@@ -1,0 +1,117 @@
+Closure on the installed kit
+============================
+
+This record follows the review of the layout at RTL freeze (rows F1 to F5 of the design review). The RTL is the one
+frozen at commit ``65606d4``; only flow settings, constraints of the sign-off run and project scripts changed. Every
+layout stage ran with 8 threads.
+
+Clock tree (F1)
+---------------
+
+The freeze record diagnosed the skew: the tree builder balances the 33 clock-gate branches on its own wire estimates,
+and after routing the branches in the SRAM columns arrived 120 to 155 ps earlier than it had planned, the others 40
+to 90 ps earlier. The estimates came from the platform's clock wire values (2.49 ohm/um and 0.145 fF/um), about 40 %
+slower than the extracted clock wires, which run mostly on Metal4 and Metal5. The tree was also 22 to 24 levels deep,
+because the builder spaced its buffers about 150 um apart across a 2.8 mm die, so 3.4 ns of insertion sat in front
+of every register.
+
+Each attempt below was a full run from placement to the final database (``make final views``), measured with
+``scripts/check_clock_tree.tcl`` at slow on the router's extraction with the slow sign-off rules (the views' SPEF).
+The first row is the sign-off figure of the freeze layout.
+
+==== ================================================ ======== ======== ================= ========== ======= ======= =======
+Run  Change                                           clk skew branch   port groups       insertion  depth   setup   hold
+                                                      ns       means ns rx/out/bus in/out ns         levels  slow ns fast ns
+==== ================================================ ======== ======== ================= ========== ======= ======= =======
+0    freeze layout (``46f0d95``), sign-off SPEF       0.231    0.139    .090/.047/.061/   3.375      22-24   +0.092  +0.120
+                                                                        .149
+1    routed tree repair of the layout tool, judged    0.231    0.128    bus out .146      3.37       22-24   +0.065  n/a
+     by skew alone (bound 0.10 ns)
+2    estimates from the slow extraction rules         0.159    0.082    .088/.046/.030/   3.196      22-25   +0.244  +0.102
+                                                                        .064
+3    as 2, skew bound 0.08 ns                         0.208    0.134    n/a               3.311      23-27   n/a     n/a
+4    as 2, no skew on purpose                         0.163    0.078    n/a               n/a        n/a     n/a     n/a
+5    as 2, tree built without data path timing        0.161    < 0.075  n/a               n/a        n/a     n/a     n/a
+6    as 3, buffers up to 300 um apart                 0.133    0.066    .045/.033/.057/   2.957      18-21   +0.236  +0.120
+                                                                        .025
+7    as 6, tree built without data path timing        0.158    0.065    .076/.022/.028/   2.728      17-20   +0.213  +0.077
+                                                                        .040
+8    as 3, buffers up to 450 um apart (kept)          0.116    0.061    .059/.024/.025/   2.245      13-17   +0.203  +0.082
+                                                                        .029
+==== ================================================ ======== ======== ================= ========== ======= ======= =======
+
+Run 1 acted on the routed tree directly and changed nothing that counts. Run 2 made the builder's estimates agree
+with the routed wires and took the branch spread from 0.139 to 0.082 ns. A tighter bound alone (run 3) made the tree
+deeper and worse, because the builder spends part of its bound on planned skew and keeps back a reserve for routing
+(its own note: 145 ps kept back against a bound of 80). Fewer, longer buffer stages (runs 6 and 8) then removed the
+rest: each stage that is not shared adds its own wire and load error, and at 450 um the tree has seven levels fewer.
+Run 8 meets every tree target with 34 ps of margin on the skew and 14 ps on the branch means, and its insertion delay
+is 1.13 ns lower than at freeze. Its setup slack at slow is lower than run 2's by 41 ps, and its hold slack at fast is
+lower than at freeze, but both stay positive on the router's extraction.
+
+Run 8 is ``9bce096``: the estimate hook (``tools/hooks/estimate_rules.tcl``) and the settings in ``flow/cts.tcl`` and
+``flow/config.tcl``. Its routed DEF is identical to the one that ``make final`` writes at the later commits of this
+record.
+
+Supply feed and drop (F2)
+-------------------------
+
+The drop figure at freeze came from feeding every TopMetal1 strap over its whole length. Sign-off now feeds VDD and
+VSS only at the crossings of the block's TopMetal1 straps with the chip's assumed TopMetal2 grid (the specification,
+section Power grid): 257 points on VDD and 224 on VSS, in ``signoff/rasbora_loc_sources.toml``. A goal holds the drop
+to 1 %, the block's share of the 3 % per rail. A trial of the same drop analysis on the freeze layout with these
+feed points read 0.14 % on VDD (1.71 mV) and 0.16 % on VSS (1.91 mV), against 0.14 % and 0.11 % when fed over the
+whole straps: the drop sits in the Metal1 rails near the clock buffers, not in the straps. The figures of the whole
+run are below.
+
+Layout picture and congestion (F3)
+----------------------------------
+
+``make picture`` draws the final DEF with the cells coloured by unit, the SRAMs outlined and the pins on the die's
+edge (``runs/rasbora_loc.png``, legend in the README). ``make congestion-map`` routes the routed database again to
+read the demand and capacity of every gcell, since the database does not keep them, and draws their ratio
+(``runs/rasbora_loc_congestion.png``). On the layout of ``9bce096`` the fresh route uses 39.8 % of the horizontal and
+40.5 % of the vertical capacity on average. 31 horizontal and 138 vertical gcells are over 100 %, most of them in the
+RLS column's dense middle and under the TopMetal1 via stacks, and the flow's own last global route marked 213
+overflowing gcells (cyan rings on the map). The detailed router resolved all of them: no router violation remains.
+
+Growth after synthesis (F4)
+---------------------------
+
+``make growth`` compares the synthesized netlist with each stage's DEF and classes every added or resized cell by
+its name, its master and the stage that added it (``scripts/cell_growth.py``). On the layout of ``9bce096``:
+
+=========== ========= ========== =====================================================================
+Stage       Cells     Area mm2   Largest additions
+=========== ========= ========== =====================================================================
+synthesis   158,078   2.215
+floorplan   158,078   2.482      scan swap: 18,393 flops become scan flops, +0.267 mm2
+placement   171,276   2.561      timing-driven placement: 6,400 synthesis buffers replaced by 16,711,
+                                 tie cells 1,361, lockup latches 86
+clock tree  176,529   2.669      clock tree 3,195 buffers (0.084 mm2), port buffers 1,408, hold cells
+                                 345, clock gate copies 46
+routing     184,384   2.734      wire-length buffers 5,910 (0.047 mm2), fanout buffers 963, hold cells
+                                 527, antenna diodes 7
+final       184,384   2.734      the routed repair had nothing left to do
+=========== ========= ========== =====================================================================
+
+At freeze the final layout held 187,701 cells and 1,543 hold cells. 1,459 of those sat in front of output ports
+(out_data, bus_out_data, out_valid): the ports' minimum output delay is counted against the propagated clock, so a
+long insertion delay needs a long minimum path to the port. With the tree 1.13 ns shorter, the same ports need 862
+hold cells and the layout holds 872 in all. Only 10 hold cells guard register-to-register paths.
+
+The wire-length buffers follow distances that the data flow sets: the pass-through bus crosses the die from north to
+south (1,087 buffers, median span 1,695 um), the profile stages in the SRAM columns feed lanes across the RLS column
+(898, 1,042 um), and the lanes feed the output stage at the east edge (804, 821 um). The scan swap is the largest
+single growth, 0.267 mm2 with no change in count, and is what scan costs on this kit.
+
+Worst paths (F5)
+----------------
+
+``make path-classes`` groups every endpoint of the sign-off run's timing by start and end unit
+(``scripts/path_classes.py``). The table of the whole run below is from that script.
+
+Whole sign-off run
+------------------
+
+To be completed from the run of ``make signoff`` on a clean checkout.
