@@ -177,6 +177,38 @@ $(VIEWS)/$(DESIGN).lef: $(BUILD)/views.sum
 
 views: $(VIEWS)/$(DESIGN).lef
 
+# Tables of the integration notes: outline, pins, supply straps, the chip's TopMetal2 grid, clocks and scan chains
+# They read a finished build as it stands and start no stage. INTEGRATION_INPUT names the build folder that is read,
+# and integration-tables-eco points it at the late kit ECO.
+INTEGRATION_INPUT ?= $(BUILD)
+INTEGRATION_DEF ?= $(INTEGRATION_INPUT)/final.def
+INTEGRATION_NETLIST ?= $(INTEGRATION_INPUT)/final.v
+INTEGRATION_VIEWS ?= $(INTEGRATION_INPUT)/views
+INTEGRATION ?= $(BUILD)/integration
+INTEGRATION_MODELS = $(foreach corner,$(VIEW_CORNERS),--liberty $(corner) $(INTEGRATION_VIEWS)/$(DESIGN)_$(corner).lib)
+INTEGRATION_SKEW = $(wildcard $(foreach corner,$(VIEW_CORNERS),$(INTEGRATION_INPUT)/reports/views/clock_skew_$(corner).rpt))
+INTEGRATION_STAMPS = $(wildcard $(addprefix $(INTEGRATION_INPUT)/,final.sum eco.sum views.sum))
+
+.PHONY: integration-tables integration-tables-eco
+
+integration-tables:
+	mkdir -p $(INTEGRATION)
+	python3 scripts/scan_shift_sim.py $(INTEGRATION_NETLIST) --top $(DESIGN) --liberty $(SCAN_LIBERTY) \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --out $(INTEGRATION)/scan > $(INTEGRATION)/scan_chains.log \
+	  || { cat $(INTEGRATION)/scan_chains.log; exit 1; }
+	python3 scripts/integration_tables.py --def $(INTEGRATION_DEF) --lef $(INTEGRATION_VIEWS)/$(DESIGN).lef \
+	  --design $(DESIGN) $(INTEGRATION_MODELS) \
+	  $(foreach report,$(INTEGRATION_SKEW),--skew $(patsubst clock_skew_%.rpt,%,$(notdir $(report))) $(report)) \
+	  --scan $(INTEGRATION)/scan_chains.log --tm2-width $(call flow_setting,$$::chip_tm2_width) \
+	  --tm2-pitch $(call flow_setting,$$::chip_tm2_pitch) \
+	  $(foreach net,VDD VSS,--tm2-first $(net) $(call flow_setting,[dict get $$::chip_tm2_first $(net)])) \
+	  $(foreach stamp,$(INTEGRATION_STAMPS),--stamp $(notdir $(stamp)) $(stamp)) \
+	  --out $(INTEGRATION)/tables.rst --pins $(INTEGRATION)/pins.csv
+
+integration-tables-eco:
+	$(MAKE) integration-tables INTEGRATION_INPUT=$(ECO_BUILD) INTEGRATION_DEF=$(ECO_BUILD)/eco.def \
+	  INTEGRATION_NETLIST=$(ECO_BUILD)/eco.v INTEGRATION=$(ECO_BUILD)/integration
+
 # Floorplan and scan targets of the placed design
 check-floorplan: $(BUILD)/place.odb
 	python3 scripts/check_floorplan.py $(BUILD)/place.def
