@@ -834,9 +834,9 @@ Power grid
 The grid has three parts:
 
 * Metal1 rails, 0.44 um wide, on every row.
-* TopMetal1 straps, 4.0 um wide, running north-south with a VDD and a VSS strap in every 100.8 um (VDD at 20 um
-  from the core's west edge, VSS 50.4 um further). They are the block's supply pins and land on every rail they
-  cross through a via stack.
+* TopMetal1 straps, 4.0 um wide, running north-south with a VSS and a VDD strap in every 100.8 um (VSS at 20 um
+  from the core's west edge, VDD 50.4 um further). They are the block's supply pins and land on every rail they
+  cross through a via stack. Three short VDD pieces at 11 um from the core's west edge lie beside the SRAM pairs.
 * Over every SRAM, Metal5 straps 2.0 um wide, running east-west, VDD and VSS alternating every 7.56 um. They join
   the SRAM's Metal4 VDD!, VDDARRAY! (both on VDD) and VSS! pins below and the TopMetal1 straps above.
 
