@@ -154,26 +154,40 @@ $(BUILD)/final.gds: $(BUILD)/gds.sum
 
 gds: $(BUILD)/final.gds
 
-# Hand-off views: abstract, timing models, parasitics, netlist and constraints
+# Hand-off views: layout, abstract, timing models, parasitics, netlists and constraints
 # The timing models come from a copy of the functional constraints without driving cells, which would otherwise be
-# counted into every arc of the model.
+# counted into every arc of the model. The port timing of the same extraction, under the same constraints, is what
+# the check of the views holds the models to.
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
+PHYSICAL_CELLS := $(call flow_setting,[concat $$::fill_cells $$::decap_cells sg13g2_antennanp])
+
+# $(1) database, $(2) GDS, $(3) views folder, $(4) reports folder, $(5) logs folder, $(6) function of a corner that
+# gives its extraction rules, $(7) function of a corner that gives its Liberty files
+# The abstract is written early and stands for the whole set, so a failed session takes it away again.
+define make_views
+	rm -rf $(3)
+	mkdir -p $(3) $(4) $(5)
+	grep -v '^set_driving_cell' $(SDC_FUNC) > $(4)/model.sdc
+	$(foreach corner,$(VIEW_CORNERS),$(foreach step,timing model ports,DESIGN=$(DESIGN) CORNER=$(corner) \
+	  VIEW_STEP=$(step) INPUT_DB=$(1) VIEW_DIR=$(3) REPORT_DIR=$(4) SDC_FILE=$(SDC_FUNC) \
+	  VIEW_RULES=$(call $(6),$(corner)) VIEW_LIBERTY="$(call $(7),$(corner))" VIEW_SDC=$(4)/model.sdc \
+	  THREADS=$(THREADS) $(call layout_script,flow/views.tcl,$(5)/views_$(corner)_$(step).log) \
+	  || { tail -n 20 $(5)/views_$(corner)_$(step).log; rm -f $(3)/$(DESIGN).lef; exit 1; };))
+	ln -f $(2) $(3)/$(DESIGN).gds 2> /dev/null || cp $(2) $(3)/$(DESIGN).gds
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(3)/
+	cat $(4)/timing_*.rpt
+endef
+
+view_rules = $(CORNER_RULES_$(1))
+view_liberty = $(call CORNER_LIBS,$(1))
 
 $(BUILD)/views.sum: $(BUILD)/final.odb $(RC_DIR)/max.rules FORCE
 	@$(call stamp,$< $(RC_DIR)/max.rules $(RC_DIR)/min.rules flow/views.tcl flow/config.tcl $(SDC_FUNC) $(SDC_SHIFT) \
 	  tools/flow.mk,$(VIEW_CORNERS))
 
-$(VIEWS)/$(DESIGN).lef: $(BUILD)/views.sum
-	mkdir -p $(VIEWS) $(REPORTS)/views $(LOGS)
-	grep -v '^set_driving_cell' $(SDC_FUNC) > $(VIEWS)/views.sdc
-	$(foreach corner,$(VIEW_CORNERS),$(foreach step,timing model,DESIGN=$(DESIGN) CORNER=$(corner) VIEW_STEP=$(step) \
-	  INPUT_DB=$(BUILD)/final.odb VIEW_DIR=$(VIEWS) REPORT_DIR=$(REPORTS)/views SDC_FILE=$(SDC_FUNC) \
-	  VIEW_RULES=$(CORNER_RULES_$(corner)) \
-	  VIEW_SDC=$(VIEWS)/views.sdc THREADS=$(THREADS) $(call layout_script,flow/views.tcl,$(LOGS)/views_$(corner)_$(step).log) \
-	  || { tail -n 20 $(LOGS)/views_$(corner)_$(step).log; exit 1; };))
-	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS)/
-	cat $(REPORTS)/views/timing_*.rpt
+$(VIEWS)/$(DESIGN).lef: $(BUILD)/views.sum $(BUILD)/final.gds
+	$(call make_views,$(BUILD)/final.odb,$(BUILD)/final.gds,$(VIEWS),$(REPORTS)/views,$(LOGS),view_rules,view_liberty)
 
 views: $(VIEWS)/$(DESIGN).lef
 
