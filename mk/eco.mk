@@ -9,7 +9,7 @@ LATE_RULES := $(LATE_KIT)/$(notdir $(RCX_RULES))
 LATE_TECH_LEF := $(LATE_KIT)/$(notdir $(TECH_LEF))
 LATE_KIT_FILES := $(LATE_RULES) $(LATE_TECH_LEF) $(LATE_KIT)/setRC.tcl $(addprefix $(LATE_KIT)/,$(notdir $(CELL_LIBS)))
 
-.PHONY: eco eco-timing eco-signoff
+.PHONY: eco eco-timing eco-signoff eco-views
 
 eco: $(ECO_BUILD)/eco.gds
 
@@ -83,3 +83,19 @@ eco-signoff: $(ECO_BUILD)/eco.gds
 .PHONY: eco-equiv
 eco-equiv: $(ECO_BUILD)/eco.odb
 	$(call netlist_equivalence,$(BUILD)/final.v,$(ECO_BUILD)/eco.v,equiv_eco)
+
+# Hand-off views of the ECO, built as those of the frozen layout with the late kit's Liberty and extraction rules
+# Each corner takes the late rules as sign-off does. The SRAM keeps the kit's Liberty, which the late kit leaves as is.
+ECO_VIEWS := $(ECO_BUILD)/views
+eco_view_rules = $(call corner_rules_$(1),late,$(LATE_RULES))
+eco_view_liberty = $(foreach file,$(call CORNER_LIBS,$(1)),$(firstword $(wildcard $(LATE_KIT)/$(notdir $(file))) $(file)))
+
+$(ECO_BUILD)/views.sum: $(ECO_BUILD)/eco.odb FORCE
+	@$(call stamp,$< $(ECO_RULES)/late_max.rules $(ECO_RULES)/late_min.rules $(LATE_KIT_FILES) flow/views.tcl \
+	  flow/config.tcl $(SDC_FUNC) $(SDC_SHIFT) mk/eco.mk tools/flow.mk,$(VIEW_CORNERS))
+
+$(ECO_VIEWS)/$(DESIGN).lef: $(ECO_BUILD)/views.sum $(ECO_BUILD)/eco.gds
+	$(call make_views,$(ECO_BUILD)/eco.odb,$(ECO_BUILD)/eco.gds,$(ECO_VIEWS),$(ECO_REPORTS)/views,$(ECO_LOGS),\
+	  eco_view_rules,eco_view_liberty)
+
+eco-views: $(ECO_VIEWS)/$(DESIGN).lef
