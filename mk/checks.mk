@@ -20,7 +20,7 @@ SIGNOFF_CORNER_typ := typ_1p20V_25C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
 
 .PHONY: late-kit count-banned check-tm2 check-em check-clock-slew check-clock-tree check-scan check-xprop
-.PHONY: check-late-kit-timing checks growth path-classes
+.PHONY: check-late-kit-timing check-views check-eco-views checks growth path-classes
 .PHONY: checks-test test-scan test-xprop
 
 checks: check-tm2 check-em check-clock-slew check-clock-tree check-scan check-xprop check-late-kit-timing
@@ -119,8 +119,19 @@ check-xprop:
 	test -f $(XPROP_NETLIST) || { echo "xprop: FAIL missing $(XPROP_NETLIST)"; exit 1; }
 	$(call simulate,xprop_tb,$(XPROP_NETLIST) scripts/xprop_sim.sv,,$(CHECKS)/xprop/simulation.log)
 
+# Hand-off views read back, for the installed kit and for the late kit ECO
+# $(1) views folder, $(2) reports folder with the port timing, $(3) technology LEF
+check_views = $(CHECK_PYTHON) scripts/check_views.py --views $(1) --reports $(2) --design $(DESIGN) \
+  --corners $(VIEW_CORNERS) --tech-lef $(3) --sdc $(SDC_FUNC) $(SDC_SHIFT) --physical-cells $(PHYSICAL_CELLS)
+
+check-views: views
+	$(call check_views,$(VIEWS),$(REPORTS)/views,$(TECH_LEF))
+
+check-eco-views: eco-views
+	$(call check_views,$(ECO_VIEWS),$(ECO_REPORTS)/views,$(LATE_TECH_LEF))
+
 # Tests of the checks on inputs with known faults
-CHECK_TESTS := late_kit tm2 em clock_slew late_kit_timing clock_tree supply_sources growth integration_tables
+CHECK_TESTS := late_kit tm2 em clock_slew late_kit_timing clock_tree supply_sources growth integration_tables views
 
 # $(1) command that must fail, $(2) logs, $(3) expected message
 expect_failure = if { $(1); } > $(firstword $(2)) 2>&1; then echo "passed on a planted fault, see $(2)"; exit 1; fi; \
