@@ -14,6 +14,17 @@ PLATFORM_DIR := $(call flow_setting,$$::platform_dir)
 CORNER_LIBS = $(call flow_setting,$$::lib_files($(1)))
 CELL_LIBS := $(foreach corner,slow typ fast,$(firstword $(call CORNER_LIBS,$(corner))))
 
+# Inputs of the checks
+# They are the frozen layout's and the kit's. The late kit ECO runs the same checks with its own, named on the
+# command line: its GDS and DEF, the late technology LEF and a folder of late cell Liberty, which stands in for the
+# kit's cell Liberty of the same name while the SRAM Liberty stays the kit's.
+CHECK_GDS := $(BUILD)/final.gds
+CHECK_DEF := $(BUILD)/final.def
+CHECK_TECH_LEF := $(TECH_LEF)
+CHECK_CELL_LIB_DIR :=
+check_libs = $(foreach file,$(call CORNER_LIBS,$(1)),\
+  $(if $(and $(CHECK_CELL_LIB_DIR),$(filter $(file),$(CELL_LIBS))),$(CHECK_CELL_LIB_DIR)/$(notdir $(file)),$(file)))
+
 # Kit names of the sign-off corners
 SIGNOFF_CORNER_slow := slow_1p08V_125C
 SIGNOFF_CORNER_typ := typ_1p20V_25C
@@ -63,7 +74,7 @@ check-late-kit-timing: late-kit
 
 # TopMetal2
 check-tm2:
-	$(CHECK_PYTHON) scripts/check_tm2.py $(BUILD)/final.gds
+	$(CHECK_PYTHON) scripts/check_tm2.py $(CHECK_GDS)
 
 # Supply electromigration
 # The sign-off run writes one current table per supply net and empties its folder when it starts, so this runs
@@ -72,12 +83,12 @@ SUPPLY_NETS := VDD VSS
 
 check-em:
 	mkdir -p $(CHECKS)
-	python3 scripts/check_em.py --tech-lef $(TECH_LEF) --lef $(CELL_LEF) $(SRAM_LEF) --def $(BUILD)/final.def \
+	python3 scripts/check_em.py --tech-lef $(CHECK_TECH_LEF) --lef $(CELL_LEF) $(SRAM_LEF) --def $(CHECK_DEF) \
 	  --geometry $(CHECKS)/supply_shapes.txt $(foreach net,$(SUPPLY_NETS),$(SIGNOFF_OUT)/ir/$(net).current.csv)
 
 # Clock slew, every corner and mode
 # The netlist and parasitics are those of the sign-off run.
-clock_slew = CORNER=$(1) MODE=$(2) LIBERTY="$(call CORNER_LIBS,$(1))" DESIGN=$(DESIGN) \
+clock_slew = CORNER=$(1) MODE=$(2) LIBERTY="$(call check_libs,$(1))" DESIGN=$(DESIGN) \
   NETLIST=$(SIGNOFF_OUT)/layout/final.v SPEF=$(SIGNOFF_OUT)/parasitics/$(SIGNOFF_CORNER_$(1)).spef \
   SDC=constraints/$(2).sdc sta -no_init -exit scripts/check_clock_slew.tcl > $(CHECKS)/clock_slew_$(1)_$(2).log 2>&1 \
   || status=1; grep "^check_clock_slew" $(CHECKS)/clock_slew_$(1)_$(2).log | tail -n 5;
@@ -89,9 +100,9 @@ check-clock-slew:
 
 # Clock tree and utilization, every corner
 # Netlist, parasitics and DEF are those of the sign-off run, so that they match.
-clock_tree = CORNER=$(1) LIBERTY="$(call CORNER_LIBS,$(1))" DESIGN=$(DESIGN) \
+clock_tree = CORNER=$(1) LIBERTY="$(call check_libs,$(1))" DESIGN=$(DESIGN) \
   NETLIST=$(SIGNOFF_OUT)/layout/final.v SPEF=$(SIGNOFF_OUT)/parasitics/$(SIGNOFF_CORNER_$(1)).spef \
-  SDC=constraints/func.sdc DEF=$(SIGNOFF_OUT)/layout/final.def LEF="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" \
+  SDC=constraints/func.sdc DEF=$(SIGNOFF_OUT)/layout/final.def LEF="$(CHECK_TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" \
   REPORT_DIR=$(CHECKS) sta -no_init -exit scripts/check_clock_tree.tcl > $(CHECKS)/clock_tree_$(1).log 2>&1 \
   || status=1; grep "^check_clock_tree" $(CHECKS)/clock_tree_$(1).log;
 
@@ -102,11 +113,11 @@ check-clock-tree:
 # Scan shift
 # Until the final netlist exists, the placed and stitched DEF serves.
 SCAN_INPUT ?= $(firstword $(wildcard $(BUILD)/final.v $(BUILD)/place.def) $(BUILD)/final.v)
-SCAN_LIBERTY := $(firstword $(call CORNER_LIBS,typ))
+SCAN_LIBERTY := $(firstword $(call check_libs,typ))
 
 # $(1) netlist or DEF, $(2) top, $(3) output folder
 scan_shift = python3 scripts/scan_shift_sim.py $(1) --top $(2) --liberty $(SCAN_LIBERTY) \
-  --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --out $(3) && \
+  --lef $(CHECK_TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --out $(3) && \
   $(call simulate,scan_shift_tb,$(3)/cells.v $(3)/netlist.v $(3)/scan_shift_tb.sv,,$(3)/simulation.log)
 
 check-scan:

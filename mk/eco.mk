@@ -99,3 +99,34 @@ $(ECO_VIEWS)/$(DESIGN).lef: $(ECO_BUILD)/views.sum $(ECO_BUILD)/eco.gds
 	  eco_view_rules,eco_view_liberty)
 
 eco-views: $(ECO_VIEWS)/$(DESIGN).lef
+
+# Project checks on the ECO
+# The frozen layout's checks run again on the ECO's netlist, DEF and GDS, with the late technology LEF and cell
+# Liberty, and on the parasitics and supply currents of the ECO's own sign-off run. The late kit timing check is
+# left out: it times the frozen layout under the late kit, which the ECO has replaced. No layout step is a
+# prerequisite, so the checks read the ECO as it stands. Every check runs even if another fails.
+ECO_CHECKS := $(ECO_BUILD)/checks
+ECO_SIGNOFF_OUT := build/signoff/$(DESIGN)_eco
+ECO_CHECK_TARGETS := check-tm2 check-em check-clock-slew check-clock-tree check-scan check-xprop eco-changes
+
+.PHONY: eco-checks eco-changes eco-report
+
+eco-checks:
+	$(MAKE) -k $(ECO_CHECK_TARGETS) CHECKS=$(ECO_CHECKS) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
+	  CHECK_GDS=$(ECO_BUILD)/eco.gds CHECK_DEF=$(ECO_BUILD)/eco.def CHECK_TECH_LEF=$(LATE_TECH_LEF) \
+	  CHECK_CELL_LIB_DIR=$(LATE_KIT) SCAN_INPUT=$(ECO_BUILD)/eco.v XPROP_NETLIST=$(ECO_BUILD)/eco.v
+
+# Changes beyond the replacement of banned cells, counted from the DEFs apart from the ECO script's own count
+ECO_CHANGES = python3 scripts/eco_changes.py $(BUILD)/final.def $(ECO_BUILD)/eco.def --lef $(CELL_LEF) $(SRAM_LEF)
+
+eco-changes:
+	$(ECO_CHANGES)
+	@grep -h "changes beyond the replacement" $(ECO_REPORTS)/eco/eco_summary.rpt | sed 's/^/ECO summary: /' || true
+
+# Hold cells that the ECO added, and the hold slack against the frozen layout's in the same timing sessions
+# The slack comes from make eco-timing and, for the frozen layout, make check-late-kit-timing.
+eco-report:
+	mkdir -p $(ECO_REPORTS)
+	$(ECO_CHANGES) --hold-cells --liberty $(LATE_KIT)/$(notdir $(word 2,$(CELL_LIBS))) --timing $(ECO_TIMING) \
+	  --frozen-timing $(LATE_KIT_TIMING) > $(ECO_REPORTS)/hold_cells.rpt || { cat $(ECO_REPORTS)/hold_cells.rpt; exit 1; }
+	cat $(ECO_REPORTS)/hold_cells.rpt
