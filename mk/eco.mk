@@ -103,8 +103,8 @@ eco-views: $(ECO_VIEWS)/$(DESIGN).lef
 # Project checks on the ECO
 # The frozen layout's checks run again on the ECO's netlist, DEF and GDS, with the late technology LEF and cell
 # Liberty, and on the parasitics and supply currents of the ECO's own sign-off run. The late kit timing check is
-# left out: it times the frozen layout under the late kit, which the ECO has replaced. No layout step is a
-# prerequisite, so the checks read the ECO as it stands. Every check runs even if another fails.
+# left out, because it times the frozen layout under the late kit and the ECO replaces that layout. No layout step
+# is a prerequisite, so the checks read the ECO as it stands. Every check runs even if another fails.
 ECO_CHECKS := $(ECO_BUILD)/checks
 ECO_SIGNOFF_OUT := build/signoff/$(DESIGN)_eco
 ECO_CHECK_TARGETS := check-tm2 check-em check-clock-slew check-clock-tree check-scan check-xprop eco-changes

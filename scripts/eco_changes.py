@@ -246,8 +246,8 @@ def hold_cells(args, eco, masters, added):
             inputs = [pin for pin, direction in masters[cells[instance]]["pins"].items() if direction == "INPUT"]
             net = by_pin.get((instance, inputs[0])) if len(inputs) == 1 else None
             drivers = [(driver, pin) for driver, pin in layout["nets"].get(net, [])
-                       if driver == "PIN" or masters.get(eco.get(driver, ("?",))[0], {}).get("pins", {}).get(pin)
-                       == "OUTPUT"]
+                       if layout["ports"].get(pin if driver == "PIN" else None) == "INPUT"
+                       or masters.get(eco.get(driver, ("?",))[0], {}).get("pins", {}).get(pin) == "OUTPUT"]
             if not drivers:
                 starts[name] = ("no driver", "?")
                 break
