@@ -22,8 +22,8 @@ CHECK_GDS := $(BUILD)/final.gds
 CHECK_DEF := $(BUILD)/final.def
 CHECK_TECH_LEF := $(TECH_LEF)
 CHECK_CELL_LIB_DIR :=
-check_libs = $(foreach file,$(call CORNER_LIBS,$(1)),\
-  $(if $(and $(CHECK_CELL_LIB_DIR),$(filter $(file),$(CELL_LIBS))),$(CHECK_CELL_LIB_DIR)/$(notdir $(file)),$(file)))
+check_libs = $(strip $(foreach file,$(call CORNER_LIBS,$(1)),\
+  $(if $(and $(CHECK_CELL_LIB_DIR),$(filter $(file),$(CELL_LIBS))),$(CHECK_CELL_LIB_DIR)/$(notdir $(file)),$(file))))
 
 # Kit names of the sign-off corners
 SIGNOFF_CORNER_slow := slow_1p08V_125C
