@@ -320,7 +320,8 @@ SIGNOFF_JOBS ?= 6
 signoff: $(BUILD)/final.gds $(ECO_BUILD)/eco.gds
 	status=0; signoff run signoff/$(DESIGN).toml --record -j $(SIGNOFF_JOBS) || status=1; \
 	  $(MAKE) -k checks || status=1; $(MAKE) eco-timing eco-equiv || status=1; \
-	  signoff run signoff/$(DESIGN)_eco.toml --record -j $(SIGNOFF_JOBS) || status=1; exit $$status
+	  signoff run signoff/$(DESIGN)_eco.toml --record -j $(SIGNOFF_JOBS) || status=1; \
+	  $(MAKE) eco-checks || status=1; exit $$status
 
 # Testbench, one simulation for each run of the sign-off bench
 BENCH_TOP := $(call json,d["bench"]["top"])
