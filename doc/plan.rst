@@ -1021,6 +1021,29 @@ fails on a banned cell left, a moved macro, a router violation or an unrouted ne
 signs the result off with the late kit's LEF, Liberty and rules, and a ``[frozen]`` table for pins, pin order,
 outline and the clock tree, which the ECO leaves as it is.
 
+Replacements and other changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 3 % bound counts the frozen layout's standard cells, which are all core cells other than fill and decap cells,
+so antenna diodes count. A banned instance that is gone from the ECO counts as replaced when the ECO holds new cells
+named after it with the suffix of its replacement:
+
+=========================  ===============================
+banned cell                suffixes of its replacement
+=========================  ===============================
+``sg13g2_a22oi_1``         ``_and``, ``_aoi``
+``sg13g2_a221oi_1``        ``_ao``, ``_aoi``
+``sg13g2_mux4_1``          ``_low``, ``_high``, ``_mux``
+``sg13g2_dlygate4sd2_1``   ``_delay``
+``sg13g2_dlygate4sd3_1``   ``_delay``, ``_delay2``
+=========================  ===============================
+
+Every other difference is a change: a new cell of any other name (hold and repair buffers, diodes that the router
+inserts), a frozen cell that is gone, a replacement cell that the repair removed again, and any cell whose master
+differs, a resized replacement cell included. Moved cells do not count. The ECO script counts these changes in its
+summary, and ``make eco-changes`` (part of ``make eco-checks``) counts them again from the two DEFs with
+``scripts/eco_changes.py``.
+
 Project checks
 --------------
 
