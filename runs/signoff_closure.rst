@@ -109,7 +109,30 @@ Worst paths (F5)
 ----------------
 
 ``make path-classes`` groups every endpoint of the sign-off run's timing by start and end unit
-(``scripts/path_classes.py``). The table of the whole run below is from that script.
+(``scripts/path_classes.py``). On the whole run below (func mode, 40,284 endpoints at slow and fast):
+
+=================== ========= ============== ============== ===============================================
+Kind                Endpoints Setup at slow  Hold at fast   Worst class
+=================== ========= ============== ============== ===============================================
+SRAM to register    384       +0.211 ns      +1.757 ns      SRAM read data into ``read_q`` of the profile
+                                                            stages
+reset recovery      2,156     +0.401 ns      +0.376 ns      reset synchronizers into the canceller lanes
+register to         17,307    +0.404 ns      +0.132 ns      inside the RLS engine (setup), reference taps
+register                                                    into the RLS engine (hold)
+scan data           18,419    +0.649 ns      +0.126 ns      profile stages into lockup latches (hold)
+port to register    813       +0.686 ns      +0.072 ns      ``rx_data`` into the input stage (hold)
+register to port    689       +1.287 ns      +0.183 ns
+register to SRAM    516       +1.755 ns      +2.861 ns
+=================== ========= ============== ============== ===============================================
+
+Setup is bound by the SRAM read: all 384 ``A_DOUT`` to ``read_q`` endpoints lie between +0.211 and +0.345 ns, and
+the macro's own clock-to-output (5.43 ns at slow with the derate) is the whole path, with no wire delay to speak of.
+The logic classes follow 0.19 ns later. At freeze the canceller lanes' multipliers bound setup at +0.092 ns; with the
+shorter tree and the estimates that match the routed wires they now have +0.447 ns. If a later change eats the SRAM
+margin, the read registers cannot come closer (they sit 23 to 44 um from the pins) and the access time is the
+macro's, so the next fix is skew: clock the SRAM earlier than its read registers, from a shallower point of the
+tree. The paths into the SRAM have 1.75 ns of setup slack to give. Hold is bound by the input ports: ``rx_data`` reaches its
+register through one delay cell with +0.072 ns, against the port's hold budget of 0.
 
 Whole sign-off run
 ------------------
