@@ -14,6 +14,9 @@ Date         Commit     Stage        WNS ns  TNS ns    Hold ns   Overflow   DRC 
 2026-12-24   2e666fa    sign-off [5] -0.111  -0.228    n/a       none [3]   n/a       n/a          signoff_freeze.rst
 2026-12-24   46f0d95    sign-off     +0.092  0         +0.120    none [3]   0 [4]     2.729 cells  signoff_freeze.rst
 2026-12-24   047c5bc    late ECO     +0.065  0         +0.094    none [6]   0 [7]     n/a          signoff_freeze.rst
+2026-12-24   9bce096    final [8]    +0.203  0         +0.082    none [3]   0 [9]     2.734 cells  signoff_closure.rst
+2026-12-24   5a546c1    sign-off     +0.211  0         +0.072    none [3]   0 [4]     2.734 cells  signoff_closure.rst
+2026-12-24   5a546c1    late ECO     +0.031  0         +0.091    none [6]   0 [7]     n/a          eco_late_kit.rst
 ============ ========== ============ ======= ========= ========= ========== ========= ============ =====================
 
 [1] Run 8 of the placement record, ideal clocks. [2] Congestion estimate of the placer, no global route.
@@ -21,6 +24,8 @@ Date         Commit     Stage        WNS ns  TNS ns    Hold ns   Overflow   DRC 
 fill the row.
 [5] Stopped after the check that failed (crossings, then slack). [6] Incremental global route of the ECO.
 [7] Router DRC of the ECO; its figures are the router's extraction with the late rules, not a sign-off run's.
+[8] Run 8 of the clock tree attempts; the attempts before it are in the same record. [9] Router DRC; slack from
+the router's extraction with the sign-off corners' rules.
 
 ``signoff.csv`` beside this file is written by the sign-off command's ``--record`` option in ``make signoff``. It holds
-the figures of the whole run on the layout of commit ``46f0d95`` (record ``signoff_freeze.rst``).
+the figures of the whole run on a clean checkout of commit ``5a546c1`` (record ``signoff_closure.rst``).

@@ -137,4 +137,55 @@ register through one delay cell with +0.072 ns, against the port's hold budget o
 Whole sign-off run
 ------------------
 
-To be completed from the run of ``make signoff`` on a clean checkout.
+``make signoff`` ran on a clean checkout of commit ``5a546c1`` (``build/`` empty, 8 layout threads, 6 sign-off
+cores). The flow rebuilt the layout of ``9bce096`` (the same routed DEF) and the sign-off run took 113 minutes.
+Lines of its report::
+
+    PASS  bench        15 of 15 items passed, 2390 s
+    PASS  slack        39 of 39 items passed, 3189 s
+    PASS  ir           2 of 2 items passed, 5479 s
+    PASS  mutants      2 of 2 items passed, 5492 s
+    PASS  drc          3 of 3 items passed, 6750 s
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: ... cell_area_um2=2.7343e+06 wire_length_um=9.9466e+06 power_mw=251.12 period_ns=6.25
+      setup_slack_ns=0.211 hold_slack_ns=0.071519 timed_endpoints=80424
+    SIGNOFF PASS rasbora_loc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every check passed: lock, design, size, structure, equiv, crossings, antenna, bench, grid, placement, lvs,
+parasitics, electrical, slack, corners, coverage, rtl, macros, exceptions, constrained, clocks, sdc, routing,
+gatesim, power, ir, mutants, drc and goals. The run wrote ``runs/signoff.csv``.
+
+================================== ======================= =======================
+Figure                             Freeze (``46f0d95``)    Closure (``5a546c1``)
+================================== ======================= =======================
+setup at slow, func                +0.092 ns               +0.211 ns
+hold at fast, func                 +0.120 ns               +0.072 ns
+setup at slow, shift               +4.804 ns               +4.739 ns
+recovery at slow, func             n/a                     +0.402 ns
+static drop VDD / VSS              0.14 % / 0.11 %,        0.13 % / 0.19 %,
+                                   fed over the straps     fed at 257 / 224 points
+power at the workload (typical)    234.8 mW                251.1 mW
+cells after the final stage        187,701                 184,384
+cell area                          2.729 mm2               2.734 mm2
+wire length                        10.01 m                 9.95 m
+coverage, lines / branches         99.2 % / 97.7 %         99.2 % / 97.7 %
+mutants, all / control             96.7 % / 95 %           96.7 % / 95 %
+================================== ======================= =======================
+
+The power rose by 16 mW, most of it in the clock tree, whose 3,195 buffers are larger than the 3,601 of the freeze
+layout (0.084 against 0.063 mm2). The hold slack is lower because the output ports now need fewer hold cells and the
+worst end is an input port (``rx_data[374]`` through one delay cell).
+
+Project checks of ``make signoff`` on the same run's netlist, parasitics and currents:
+
+======================= ======= ==============================================================================
+Check                   Result  Figures
+======================= ======= ==============================================================================
+TopMetal2               PASS    no TopMetal2 shape, no TM2.bR violation
+Electromigration        PASS    Metal1 0.599 of 1 mA/um, TopMetal1 0.434 of 15, Via1 to Via4 0.015 of 0.4 mA a
+                                cut, TopVia1 0.038 of 1.4
+Clock slew              PASS    25,020 clock pins, worst 0.138 ns at slow, 0.092 typical, 0.065 fast
+Clock tree              PASS    slow: insertion 2.329 ns, clk skew 0.120 ns, branch means 0.055 ns, port groups
+                                0.057, 0.030, 0.030 and 0.034 ns, ring_clk skew 0.010 ns, utilization 67.1 %
+======================= ======= ==============================================================================

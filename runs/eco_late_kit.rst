@@ -1,0 +1,95 @@
+Late kit ECO on the closure layout
+==================================
+
+The late kit update of the specification bans ``sg13g2_mux4_1``, ``sg13g2_a22oi_1``, ``sg13g2_a221oi_1`` and the two
+longer delay cells, and raises the capacitance of Metal1 to Metal5 by 10 %. ``make eco`` applies it to the frozen
+routed database of the closure layout (commit ``9bce096``, the same DEF at ``5a546c1``, on which the closure
+sign-off ran). The ECO's DEF is identical in every build of this record (same checksum in three builds).
+
+ECO run
+-------
+
+Lines of the ECO's summary (``build/rasbora_loc_eco/reports/eco/eco_summary.rpt``)::
+
+    frozen: hold WNS 0.084 ns, TNS 0.00 ns (fast); setup WNS 0.203 ns, TNS 0.00 ns (slow);
+    replaced: 4 kinds, 46505 new cells for 23285 banned ones (sg13g2_a22oi_1 20487 sg13g2_a221oi_1 2116
+      sg13g2_dlygate4sd3_1 617 sg13g2_dlygate4sd2_1 65)
+    replaced: hold WNS 0.049 ns, TNS 0.00 ns (fast); setup WNS -0.171 ns, TNS -0.30 ns (slow);
+    antenna violations: 0
+    router DRC violations: 0
+    unrouted nets: 0
+    changes beyond the replacement: 82 added, 0 removed, 4 resized, 0.05 % of 184384 frozen cells
+    banned cells left: 0
+    macros moved or changed: 0 of 12
+    eco: hold WNS 0.091 ns, TNS 0.00 ns (fast); setup WNS 0.031 ns, TNS 0.00 ns (slow);
+
+The slack figures are the router's extraction with the late rules (slow with the capacitance times 1.12, fast times
+0.88). The replacement alone left setup at -0.171 ns, on the multipliers' partial products, where an AND-OR-invert
+cell became two cells; the routed repair took that back to +0.031 ns with four resized cells, and added 82 hold
+buffers.
+
+Changes beyond the replacement
+------------------------------
+
+``make eco-changes`` counts them again from the two DEFs (``scripts/eco_changes.py``, rule in the specification,
+section Replacements and other changes)::
+
+    eco_changes: replacement: 23285 banned cells by 46505 new cells (2116 sg13g2_a221oi_1, 20487 sg13g2_a22oi_1,
+      65 sg13g2_dlygate4sd2_1, 617 sg13g2_dlygate4sd3_1)
+    eco_changes: other changes: 83 added, 0 removed, 4 resized, 0.05 % of 184384 frozen standard cells (limit 3 %)
+    eco_changes: added: 63 sg13g2_buf_1, 11 sg13g2_buf_2, 8 sg13g2_buf_4, 1 sg13g2_antennanp
+
+The ECO script's own count is one lower: it starts counting after the incremental global route, in which the router
+inserted one antenna diode. The independent count is the one that holds the 3 % bound. The count script is seen to
+fail on planted faults (``tests/eco_changes``: extra resized cells, wrongly named replacement cells, a banned cell
+left, a truncated or missing DEF).
+
+Hold without the longer delay cells
+-----------------------------------
+
+The ECO added 82 hold buffers (63 ``sg13g2_buf_1``, 11 ``sg13g2_buf_2``, 8 ``sg13g2_buf_4``), all on input ports
+whose delay cell became the shorter ``sg13g2_dlygate4sd1_1``: 78 on 59 ``rx_data`` and ``rx_valid`` bits into the
+input stage, and 4 on ``bus_in_data`` bits into the bus's north registers. In the frozen layout 61 of these ends had
+a ``sg13g2_dlygate4sd2_1`` and 2 a ``sg13g2_dlygate4sd3_1``. ``make eco-report`` lists every end.
+
+========= ======== ============== ============
+Corner    Rules    Frozen hold    ECO hold
+========= ======== ============== ============
+fast      nominal  +0.082 ns      +0.087 ns
+fast      late     +0.084 ns      +0.092 ns
+typical   nominal  +0.154 ns      +0.178 ns
+typical   late     +0.158 ns      +0.177 ns
+========= ======== ============== ============
+
+Both modes give the same figures. They come from the timing sessions of ``make eco-timing`` and
+``make check-late-kit-timing`` on the router's extraction.
+
+Project checks on the ECO
+-------------------------
+
+``make eco-checks`` runs the project's checks on the ECO's netlist, DEF and GDS with the late technology LEF and
+cell Liberty, and on the parasitics and supply currents of the ECO's own sign-off run. A first run used a partial
+sign-off run (parasitics, power and drop only) on the same ECO database:
+
+======================= ======= ==============================================================================
+Check                   Result  Figures
+======================= ======= ==============================================================================
+TopMetal2               PASS    no TopMetal2 shape, no TM2.bR violation
+Electromigration        PASS    Metal1 0.592 of 1 mA/um, TopMetal1 0.465 of 15, Via1 to Via4 0.015 of 0.4 mA a
+                                cut, TopVia1 0.038 of 1.4
+Clock slew              PASS    25,020 clock pins; worst 0.141 ns at slow, 0.094 typical, 0.069 fast
+Clock tree              FAIL    slow: clk skew 0.153 ns over 0.150 ns; insertion 2.408 ns, branch means 0.071 ns,
+                                port groups 0.055 ns at most, utilization 70.5 %; typical and fast pass
+Scan shift              PASS    17 chains, 18,393 scan flip-flops
+Four-state              PASS    no control output unknown after reset
+Changes                 PASS    0.05 %
+======================= ======= ==============================================================================
+
+The clock tree is kept as frozen (``[frozen] keep`` holds ``clock_tree``), and the late kit's 10 % of extra wire
+capacitance slows every clock wire. The latest sink (``u_bus_pipe.south_data_q[58]``, at the south edge) moves
+further than the earliest (an SRAM clock pin of lane 3), and the skew goes 3 ps over the target. This miss is listed.
+
+ECO sign-off run
+----------------
+
+To be completed from the run of ``make signoff`` on a clean checkout.
