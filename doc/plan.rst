@@ -1186,25 +1186,34 @@ Late kit                              On the installed kit: 10 LEF, 838 rules an
                                       5 cells marked in each of 3 Liberty files, self check passed.
                                       openroad reads the LEF, the Liberty files and the rules.
 TopMetal2                             Test layouts (one shape in the block, 3 um lines over 60 um) fail as
-                                      they should. The block's GDS of commit 46f0d95 has no TopMetal2 shape.
+                                      they should. The block's GDS of commit 5a546c1 has no TopMetal2 shape.
 Electromigration                      Hand-made grid passes, 2.5 mA/um on a Metal5 strap fails. On the block
-                                      of commit 46f0d95 the worst are Metal1 at 0.52 of 1 mA/um and Via1 to
-                                      Via4 at 0.013 of 0.4 mA a cut.
+                                      of commit 5a546c1, fed at the TopMetal2 crossings, the worst are Metal1
+                                      at 0.60 of 1 mA/um and Via1 to Via4 at 0.015 of 0.4 mA a cut.
 Clock slew                            Hand-written netlist and SPEF: no limit, a loose limit and a tight one
-                                      behave as specified. On the block of commit 46f0d95 the worst slew is
-                                      0.160 ns at slow, and the SDC sets no limit.
+                                      behave as specified. On the block of commit 5a546c1 the worst slew is
+                                      0.138 ns at slow, and the SDC sets no limit.
 Clock tree and utilization            A planted late branch, a late port register, a slow root, a missing
-                                      SPEF and a stale DEF fail. On the block of commit 46f0d95 it fails at
-                                      slow: skew 0.231 ns, branch means 0.139 ns, bus output registers
-                                      0.149 ns (insertion 3.375 ns and utilization 66.9 % pass).
+                                      SPEF and a stale DEF fail. On the block of commit 5a546c1 it passes at
+                                      slow: insertion 2.329 ns, skew 0.120 ns, branch means 0.055 ns, port
+                                      groups 0.057 ns at most, utilization 67.1 %. At 46f0d95 it failed
+                                      (skew 0.231 ns, branch means 0.139 ns).
 Late kit timing record                Missing, cut and swapped summaries fail. On the block of commit
-                                      46f0d95: 23,317 banned cells, setup at slow -0.184 ns under the late
-                                      kit against +0.066 ns with the kit's rules.
+                                      5a546c1: 23,285 banned cells, setup at slow +0.203 ns under the late
+                                      kit as with the kit's rules, hold at fast +0.084 ns.
 Scan shift                            Placed and stitched DEF: 17 chains, 18,381 flip-flops, 1,136 to 1,138
                                       cycles on the clk chains and 188 on the ring chain, every bit arrived.
                                       A cut link and an inverted link fail. The final netlist of commit
-                                      46f0d95 (18,393 flip-flops) passes.
+                                      5a546c1 (18,393 flip-flops) passes.
 Four-state                            Synthesized netlist passes. With the core reset synchronizer's reset
                                       tied to X, out_valid and the bus outputs go unknown. The final netlist of
-                                      commit 46f0d95 passes.
+                                      commit 5a546c1 passes.
+Feed points                           A moved strap changes the points and a DEF without VSS straps fails.
+                                      The committed points match the placed straps of commit 5a546c1.
+Hand-off views                        A dropped LEF pin, a removed Liberty arc, a shifted port time, a
+                                      missing GDS and an empty timing report fail. The views of commit
+                                      9bce096 pass: 1419 pins, 16,956 port times within 5.7 ps.
+ECO changes                           Extra resized cells, misnamed replacement cells, a banned cell left
+                                      and truncated or missing DEFs fail. The ECO of commit 5a546c1 passes
+                                      with 0.05 % of other changes.
 ===================================== =========================================================================
