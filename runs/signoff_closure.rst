@@ -188,4 +188,12 @@ Electromigration        PASS    Metal1 0.599 of 1 mA/um, TopMetal1 0.434 of 15, 
 Clock slew              PASS    25,020 clock pins, worst 0.138 ns at slow, 0.092 typical, 0.065 fast
 Clock tree              PASS    slow: insertion 2.329 ns, clk skew 0.120 ns, branch means 0.055 ns, port groups
                                 0.057, 0.030, 0.030 and 0.034 ns, ring_clk skew 0.010 ns, utilization 67.1 %
+Scan shift              PASS    17 chains, 18,393 of 18,393 scan flip-flops, every bit arrived
+Four-state              PASS    no control output unknown after reset
+Late kit timing record  PASS    23,285 banned cells; no negative slack under the late kit (setup at slow
+                                +0.203 ns with either rules, hold at fast +0.084 ns under the late rules)
 ======================= ======= ==============================================================================
+
+After these, ``make signoff`` went on to the ECO: ``eco-timing`` passed with no negative slack under the late rules,
+and ``eco-equiv`` proved the ECO netlist equal to the frozen one register by register. The ECO's sign-off run is in
+its own record (``runs/eco_late_kit.rst``).
