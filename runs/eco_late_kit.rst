@@ -89,6 +89,24 @@ The clock tree is kept as frozen (``[frozen] keep`` holds ``clock_tree``), and t
 capacitance slows every clock wire. The latest sink (``u_bus_pipe.south_data_q[58]``, at the south edge) moves
 further than the earliest (an SRAM clock pin of lane 3), and the skew goes 3 ps over the target. This miss is listed.
 
+Against the closure run's own check on the frozen layout (sign-off parasitics, skew 0.120 ns), every branch of the
+tree arrives later under the late kit, by different amounts:
+
+================================================ ==================== ====================
+Branches                                         Shift of the mean    Mean, ECO
+================================================ ==================== ====================
+``u_gate_bus`` (bus registers, north and south)  +0.074 ns            2.367 ns
+lane gates (``g_lane[*].u_gate_lane``)           +0.056 to +0.069 ns  2.303 to 2.348 ns
+profile gates in the SRAM columns                +0.036 to +0.054 ns  2.296 to 2.328 ns
+``u_gate_status``, ``u_gate_config``             +0.034, +0.042 ns    2.303, 2.324 ns
+================================================ ==================== ====================
+
+The branches with the longest clock wires, out to the bus registers at the south edge and along the lane strips,
+slow the most, and the branches into the SRAM columns the least. The frozen tree's 30 ps of margin on the skew is
+not enough for that spread. Two fixes act on this cause and are left for the next ECO round: a spacing rule on the
+clock nets of the bus and lane branches, rerouted by the ECO (the tree's cells, places and sinks, which the
+``[frozen]`` table keeps, stay as they are), or a frozen tree built with more margin.
+
 ECO sign-off run
 ----------------
 
