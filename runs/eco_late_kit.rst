@@ -107,6 +107,24 @@ not enough for that spread. Two fixes act on this cause and are left for the nex
 clock nets of the bus and lane branches, rerouted by the ECO (the tree's cells, places and sinks, which the
 ``[frozen]`` table keeps, stay as they are), or a frozen tree built with more margin.
 
+The first of these was tried by hand on the ECO database, outside the flow, on the 95 clock nets below
+``u_gate_bus``, with the router's extraction at slow (late rules, capacitance times 1.12):
+
+============================================== ========== ============ =====================
+ECO database                                   clk skew   branch means ``u_gate_bus`` mean
+============================================== ========== ============ =====================
+as built                                       0.116 ns   0.049 ns     2.270 ns
+double spacing on the bus branch, rerouted     0.177 ns   0.090 ns     2.311 ns
+double width and spacing, rerouted             0.210 ns   0.123 ns     2.344 ns
+============================================== ========== ============ =====================
+
+Both rerouted branches came out later, not earlier: the rerouted nets took longer paths around the wires already
+in place, and 997 um of them had to taper to the pins. Neither is in the ECO. The table also shows that the router's
+extraction reads the ECO's skew at 0.116 ns, where the sign-off extraction reads 0.153 ns. On the frozen layout the
+two agreed within 4 ps (0.116 and 0.120 ns). A clock net at the bus registers carries 0.078 pF in the sign-off
+extraction and 0.074 pF in the router's, so the difference lies in the extraction of the late kit and is to be
+found before the next attempt.
+
 ECO sign-off run
 ----------------
 
