@@ -28,6 +28,14 @@ The slack figures are the router's extraction with the late rules (slow with the
 cell became two cells; the routed repair took that back to +0.031 ns with four resized cells, and added 82 hold
 buffers.
 
+No banned cell is left: ``scripts/count_banned.py --limit 0`` counts 0 of 370,561 instances in ``eco.def`` and 0
+of 207,691 in ``eco.v``. ``make eco-equiv`` proves ``eco.v`` equal to the frozen ``final.v`` register by register
+(strict mode, ``scan_en`` held at 0), and ``final.v`` is proven equal to the RTL by ``make equiv``.
+
+The ECO's hand-off views (``make eco-views``) pass their read-back check (``make check-eco-views``): 1419 pins,
+16,956 port times within 6.4 ps of the extracted ECO, and the views' own timing of the ECO on the late rules reads
+setup +0.031 ns at slow and hold +0.092 ns at fast.
+
 Changes beyond the replacement
 ------------------------------
 
