@@ -1,4 +1,4 @@
-"""Small raster helpers for the layout pictures: PNG output, boxes, outlines and digits."""
+"""Raster drawing for the layout pictures: PNG output, boxes, outlines and digits."""
 
 import struct
 import zlib
