@@ -136,4 +136,42 @@ found before the next attempt.
 ECO sign-off run
 ----------------
 
-To be completed from the run of ``make signoff`` on a clean checkout.
+The same ``make signoff`` on a clean checkout of ``5a546c1`` that signed off the frozen layout went on to
+``eco-timing`` (no negative slack under the late rules), ``eco-equiv`` (strict pass) and the ECO's own sign-off run
+with the late kit's LEF, Liberty and rules, which took 111 minutes. Lines of its report::
+
+    PASS  slack        39 of 39 items passed, 1433 s
+    PASS  frozen       4 of 4 items passed, 2930 s
+    PASS  ir           2 of 2 items passed, 5080 s
+    PASS  drc          3 of 3 items passed, 6670 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    figures: ... cell_area_um2=2.9069e+06 wire_length_um=1.0455e+07 power_mw=258.54 period_ns=6.25
+      setup_slack_ns=0.091575 hold_slack_ns=0.079066 timed_endpoints=80424 ... eco_cells_changed=69876
+    SIGNOFF PASS rasbora_loc_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The frozen check found 0 changes in pins, pin order, outline and the clock tree. On the late kit the worst setup at
+slow is +0.092 ns (``g_lane[0].u_canceller_lane.b_q_q[10]``), against +0.211 ns for the frozen layout on the
+installed kit, and the worst hold at fast is +0.079 ns (``rx_data[9]``). The drop is 0.13 % on VDD and 0.20 % on VSS
+at the same feed points, and the power at the workload 258.5 mW. The make run ended with exit code 0 after 245
+minutes in all. ``eco_cells_changed`` counts every instance that differs from the frozen layout, the replacements
+included.
+
+``make eco-checks`` was not yet part of ``make signoff`` at ``5a546c1``. Its checks were run right after, from a
+later commit of the Makefile, on the ECO database and the sign-off outputs of that run:
+
+======================= ======= ==============================================================================
+Check                   Result  Figures
+======================= ======= ==============================================================================
+TopMetal2               PASS    no TopMetal2 shape, no TM2.bR violation
+Electromigration        PASS    Metal1 0.592 of 1 mA/um, TopMetal1 0.465 of 15, Via1 to Via4 0.015 of 0.4 mA a
+                                cut, TopVia1 0.038 of 1.4
+Clock slew              PASS    all corners and modes
+Clock tree              FAIL    slow: clk skew 0.153 ns over 0.150 ns (typical and fast pass)
+Scan shift              PASS    17 chains, every scan flip-flop of ``eco.v``
+Four-state              PASS    no control output unknown after reset
+Changes                 PASS    0.05 % beyond the replacement
+======================= ======= ==============================================================================
+
+The ECO is therefore signed off by the sign-off command on the updated kit, and misses one target of the project's
+own checks, the clock skew at slow, which stays listed.

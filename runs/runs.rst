@@ -16,7 +16,7 @@ Date         Commit     Stage        WNS ns  TNS ns    Hold ns   Overflow   DRC 
 2026-12-24   047c5bc    late ECO     +0.065  0         +0.094    none [6]   0 [7]     n/a          signoff_freeze.rst
 2026-12-24   9bce096    final [8]    +0.203  0         +0.082    none [3]   0 [9]     2.734 cells  signoff_closure.rst
 2026-12-24   5a546c1    sign-off     +0.211  0         +0.072    none [3]   0 [4]     2.734 cells  signoff_closure.rst
-2026-12-24   5a546c1    late ECO     +0.031  0         +0.091    none [6]   0 [7]     n/a          eco_late_kit.rst
+2026-12-25   5a546c1    ECO sign-off +0.092  0         +0.079    none [6]   0 [4]     2.907 cells  eco_late_kit.rst
 ============ ========== ============ ======= ========= ========= ========== ========= ============ =====================
 
 [1] Run 8 of the placement record, ideal clocks. [2] Congestion estimate of the placer, no global route.
@@ -28,4 +28,5 @@ fill the row.
 the router's extraction with the sign-off corners' rules.
 
 ``signoff.csv`` beside this file is written by the sign-off command's ``--record`` option in ``make signoff``. It holds
-the figures of the whole run on a clean checkout of commit ``5a546c1`` (record ``signoff_closure.rst``).
+the figures of the whole run on a clean checkout of commit ``5a546c1``, for the frozen layout (``rasbora_loc``,
+record ``signoff_closure.rst``) and for the late kit ECO (``rasbora_loc_eco``, record ``eco_late_kit.rst``).
