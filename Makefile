@@ -163,7 +163,8 @@ VIEW_CORNERS := slow typ fast
 PHYSICAL_CELLS := $(call flow_setting,[concat $$::fill_cells $$::decap_cells sg13g2_antennanp])
 
 # $(1) database, $(2) GDS, $(3) views folder, $(4) reports folder, $(5) logs folder, $(6) function of a corner that
-# gives its extraction rules, $(7) function of a corner that gives its Liberty files
+# gives its extraction rules, $(7) function of a corner that gives its Liberty files, $(8) technology LEF whose via
+# resistance the extraction takes
 # The abstract is written early and stands for the whole set, so a failed session takes it away again.
 define make_views
 	rm -rf $(3)
@@ -171,7 +172,8 @@ define make_views
 	grep -v '^set_driving_cell' $(SDC_FUNC) > $(4)/model.sdc
 	$(foreach corner,$(VIEW_CORNERS),$(foreach step,timing model ports,DESIGN=$(DESIGN) CORNER=$(corner) \
 	  VIEW_STEP=$(step) INPUT_DB=$(1) VIEW_DIR=$(3) REPORT_DIR=$(4) SDC_FILE=$(SDC_FUNC) \
-	  VIEW_RULES=$(call $(6),$(corner)) VIEW_LIBERTY="$(call $(7),$(corner))" VIEW_SDC=$(4)/model.sdc \
+	  VIEW_RULES=$(call $(6),$(corner)) VIEW_LIBERTY="$(call $(7),$(corner))" VIEW_TECH_LEF=$(8) \
+	  VIEW_SDC=$(4)/model.sdc \
 	  THREADS=$(THREADS) $(call layout_script,flow/views.tcl,$(5)/views_$(corner)_$(step).log) \
 	  || { tail -n 20 $(5)/views_$(corner)_$(step).log; rm -f $(3)/$(DESIGN).lef; exit 1; };))
 	ln -f $(2) $(3)/$(DESIGN).gds 2> /dev/null || cp $(2) $(3)/$(DESIGN).gds
@@ -183,11 +185,11 @@ view_rules = $(CORNER_RULES_$(1))
 view_liberty = $(call CORNER_LIBS,$(1))
 
 $(BUILD)/views.sum: $(BUILD)/final.odb $(RC_DIR)/max.rules FORCE
-	@$(call stamp,$< $(RC_DIR)/max.rules $(RC_DIR)/min.rules flow/views.tcl flow/config.tcl $(SDC_FUNC) $(SDC_SHIFT) \
-	  tools/flow.mk,$(VIEW_CORNERS))
+	@$(call stamp,$< $(RC_DIR)/max.rules $(RC_DIR)/min.rules flow/views.tcl scripts/cut_resistance.tcl $(TECH_LEF) \
+	  flow/config.tcl $(SDC_FUNC) $(SDC_SHIFT) tools/flow.mk,$(VIEW_CORNERS))
 
 $(VIEWS)/$(DESIGN).lef: $(BUILD)/views.sum $(BUILD)/final.gds
-	$(call make_views,$(BUILD)/final.odb,$(BUILD)/final.gds,$(VIEWS),$(REPORTS)/views,$(LOGS),view_rules,view_liberty)
+	$(call make_views,$(BUILD)/final.odb,$(BUILD)/final.gds,$(VIEWS),$(REPORTS)/views,$(LOGS),view_rules,view_liberty,$(TECH_LEF))
 
 views: $(VIEWS)/$(DESIGN).lef
 
@@ -317,10 +319,13 @@ congestion-map:
 # The run writes its figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 6
 
+# A release passes SIGNOFF_FLAGS="--record --release", which runs every check and bars anything open.
+SIGNOFF_FLAGS ?= --record
+
 signoff: $(BUILD)/final.gds $(ECO_BUILD)/eco.gds
-	status=0; signoff run signoff/$(DESIGN).toml --record -j $(SIGNOFF_JOBS) || status=1; \
+	status=0; signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
 	  $(MAKE) -k checks || status=1; $(MAKE) eco-timing eco-equiv || status=1; \
-	  signoff run signoff/$(DESIGN)_eco.toml --record -j $(SIGNOFF_JOBS) || status=1; \
+	  signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
 	  $(MAKE) eco-checks || status=1; exit $$status
 
 # Testbench, one simulation for each run of the sign-off bench

@@ -11,6 +11,8 @@ set_thread_count $::threads
 
 # The late kit's views name their own Liberty files, cells first.
 read_db $::env(INPUT_DB)
+source scripts/cut_resistance.tcl
+set_cut_resistance $::env(VIEW_TECH_LEF)
 set libraries [expr {[info exists ::env(VIEW_LIBERTY)] ? $::env(VIEW_LIBERTY) : $::lib_files($corner)}]
 foreach file $libraries {
     read_liberty $file

@@ -11,6 +11,8 @@ set_thread_count $::threads
 file mkdir $reports
 
 read_db $::env(INPUT_DB)
+source scripts/cut_resistance.tcl
+set_cut_resistance $::tech_lef
 foreach file $::lib_files($corner) {
     read_liberty $file
 }
