@@ -667,6 +667,15 @@ those rules times 1.12 and the fast corner with 0.88. The flow derives both copi
 the hand-off views with the rules that sign-off uses for it. On the first routed layouts the 1.12 extraction read
 about 0.25 ns less setup slack than the nominal one, mostly on small cells that drive long wires.
 
+Via resistance needs care. The platform's RC script sets every via layer to 2 ohm, a tenth of the 20 ohm that the
+technology LEF gives Via1 to Via4, and the database keeps that value from the floorplan on. Sign-off extracts with
+the LEF's values. The hand-off views, the late kit timing check and the ECO therefore put the LEF's values back before
+they extract (``scripts/cut_resistance.tcl``). On a clock net with many via stacks the difference is large: the
+clock nets of the frozen layout carry 3.7 times the resistance in sign-off's extraction that they carry in the
+database's. With the LEF's values, the ECO's extraction of the frozen layout reads setup +0.209 ns and hold +0.072 ns,
+where sign-off read +0.211 and +0.072 ns. The frozen layout's own stages keep the platform's value, because that
+layout is frozen.
+
 Stages rich in cells that the late kit bans (the Booth selectors of the multipliers, which map to
 ``sg13g2_a22oi_1``) should keep about 0.4 ns of slack in the frozen layout, because their replacements are slower and
 the ECO may touch only 3 % of the other cells.
@@ -1013,6 +1022,13 @@ banned cell                replacement
 ``sg13g2_dlygate4sd3_1``   two ``sg13g2_dlygate4sd1_1`` in series
 ``sg13g2_mux4_1``          three ``sg13g2_mux2_1``
 =========================  ===============================================
+
+The tree builder gave a few registers far from any cluster a leaf buffer of their own at the branch point. One of
+them (``u_bus_pipe.south_data_q[58]``, 390 um from its buffer) was the latest sink of the frozen tree by 19 ps at
+the slow corner, and under the late kit it alone took the clock skew over 0.15 ns. Before the replacement, the ECO
+therefore looks for registers that are the only sink of a leaf buffer, lie more than 300 um from it, and arrive later
+than every other sink of ``clk``. Each one moves to its buffer's place and is legalized with the new cells. This
+leaves the tree's cells, places and sinks as they are, and the register's nets are rerouted with the touched ones.
 
 Every other cell stays locked while the new ones are legalized. The touched nets are rerouted incrementally, and the
 routed repair then works on the late rules at the sign-off corners' capacitance (1.12 for setup at slow, 0.88 for

@@ -15,7 +15,8 @@ file mkdir $reports
 
 # Frozen database and late kit views
 # The technology LEF stays in the database. The raised capacitance reaches timing through the late setRC and the
-# late extraction rules, which are all that estimates and extraction read.
+# late extraction rules, which are all that estimates and extraction read. Via resistance comes from the LEF, as in
+# sign-off.
 read_db $::env(INPUT_DB)
 define_corners {*}$::corners
 foreach corner $::corners {
@@ -26,6 +27,8 @@ foreach corner $::corners {
 }
 set ::clock_tree_built 1
 source $late_kit/setRC.tcl
+source scripts/cut_resistance.tcl
+set_cut_resistance $late_kit/[file tail $::tech_lef]
 set rules_max $::env(RULES_MAX)
 set rules_min $::env(RULES_MIN)
 set_dont_use [concat $::dont_use $::late_kit_banned]
@@ -67,6 +70,74 @@ proc extract_and_time {label} {
 }
 set summary [open $reports/eco_summary.rpt w]
 puts $summary [extract_and_time frozen]
+
+# Registers that set the clock skew from far away
+# The tree builder gave a few outlying registers a leaf buffer of their own at the branch point, up to 480 um
+# away. Where such a register is later than every other sink of its clock, it moves beside its buffer, which
+# shortens its clock wire and keeps the tree's cells, places and sinks. Its data nets are routed again.
+source scripts/clock_latency.tcl
+proc clock_latency {pin} {
+    set found [latencies $pin]
+    return [expr {[dict exists $found clk] ? [dict get $found clk] : -1e30}]
+}
+
+set outlier_distance 300.0
+set units [$block getDbUnitsPerMicron]
+set register_clocks [dict create]
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    dict set register_clocks [get_full_name $pin] $pin
+}
+set candidates [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] != 2} {
+        continue
+    }
+    set driver ""
+    set load ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            set load $iterm
+        }
+    }
+    if {$driver eq "" || $load eq "" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]
+            || ![string match CORE* [[[$load getInst] getMaster] getType]]} {
+        continue
+    }
+    lassign [[$driver getInst] getLocation] buffer_x buffer_y
+    lassign [[$load getInst] getLocation] sink_x sink_y
+    set distance [expr {double(abs($buffer_x - $sink_x) + abs($buffer_y - $sink_y)) / $units}]
+    set name [get_full_name [sta::db_to_sta_pin $load]]
+    if {$distance > $outlier_distance && [dict exists $register_clocks $name]} {
+        dict set candidates $name [list $driver $load $distance]
+    }
+}
+set latest_other -1e30
+set latest_name ""
+dict for {name pin} $register_clocks {
+    if {![dict exists $candidates $name]} {
+        set latency [clock_latency $pin]
+        if {$latency > $latest_other} {
+            set latest_other $latency
+            set latest_name $name
+        }
+    }
+}
+set moved_sinks {}
+dict for {name candidate} $candidates {
+    lassign $candidate driver load distance
+    set latency [clock_latency [dict get $register_clocks $name]]
+    set moved [expr {$latency > $latest_other}]
+    if {$moved} {
+        lappend moved_sinks [list [$load getInst] [$driver getInst]]
+    }
+    puts $summary [format "outlying clock sink: %s, %.0f um from %s, clock latency %.3f ns, %s" $name $distance \
+        [[$driver getInst] getName] $latency [expr {$moved ? "moved" : "kept"}]]
+}
+puts $summary [format "outlying clock sinks moved: %d of %d single sinks over %.0f um from their buffer;\
+    latest other clk sink %s at %.3f ns" [llength $moved_sinks] [dict size $candidates] $outlier_distance \
+    $latest_name $latest_other]
 
 # Frozen standard cells
 # Fill is left out, antenna diodes count.
@@ -204,6 +275,20 @@ foreach inst $new_cells {
         }
     }
 }
+
+# Outlying sinks go to their buffer's place and are legalized with the new cells.
+foreach pair $moved_sinks {
+    lassign $pair inst buffer
+    $inst setLocation {*}[$buffer getLocation]
+    dict set new_names [$inst getName] 1
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched_nets [$net getName] 1
+        }
+    }
+}
+
 set line "replaced: [dict size $replaced] kinds, [llength $new_cells] new cells for\
     [::tcl::mathop::+ 0 {*}[dict values $replaced]] banned ones ($replaced)"
 puts "late_kit: $line"
@@ -220,7 +305,7 @@ foreach inst [$block getInsts] {
 foreach inst $locked {
     $inst setPlacementStatus LOCKED
 }
-foreach inst $new_cells {
+foreach inst [concat $new_cells [lmap pair $moved_sinks {lindex $pair 0}]] {
     $inst setPlacementStatus PLACED
 }
 detailed_placement

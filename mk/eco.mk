@@ -24,8 +24,9 @@ $(LATE_KIT)/banned_cells.txt: $(ECO_BUILD)/late_kit.sum
 # Replacement, legalization, routing and repair
 # The script writes its database even when a limit fails, for inspection, so make drops it then.
 $(ECO_BUILD)/eco.sum: $(BUILD)/final.odb $(LATE_KIT)/banned_cells.txt FORCE
-	@$(call stamp,$< $(LATE_KIT_FILES) $(RCX_RULES) eco/late_kit.tcl scripts/rc_corners.py $(ECO_REPAIR_HOOK) \
-	  flow/config.tcl $(SDC_FUNC) mk/eco.mk tools/flow.mk,$(THREADS))
+	@$(call stamp,$< $(LATE_KIT_FILES) $(RCX_RULES) eco/late_kit.tcl scripts/cut_resistance.tcl \
+	  scripts/clock_latency.tcl scripts/rc_corners.py $(ECO_REPAIR_HOOK) flow/config.tcl $(SDC_FUNC) mk/eco.mk \
+	  tools/flow.mk,$(THREADS))
 
 $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.sum
 	mkdir -p $(ECO_REPORTS)/eco $(ECO_LOGS)
@@ -92,11 +93,11 @@ eco_view_liberty = $(foreach file,$(call CORNER_LIBS,$(1)),$(firstword $(wildcar
 
 $(ECO_BUILD)/views.sum: $(ECO_BUILD)/eco.odb FORCE
 	@$(call stamp,$< $(ECO_RULES)/late_max.rules $(ECO_RULES)/late_min.rules $(LATE_KIT_FILES) flow/views.tcl \
-	  flow/config.tcl $(SDC_FUNC) $(SDC_SHIFT) mk/eco.mk tools/flow.mk,$(VIEW_CORNERS))
+	  scripts/cut_resistance.tcl flow/config.tcl $(SDC_FUNC) $(SDC_SHIFT) mk/eco.mk tools/flow.mk,$(VIEW_CORNERS))
 
 $(ECO_VIEWS)/$(DESIGN).lef: $(ECO_BUILD)/views.sum $(ECO_BUILD)/eco.gds
 	$(call make_views,$(ECO_BUILD)/eco.odb,$(ECO_BUILD)/eco.gds,$(ECO_VIEWS),$(ECO_REPORTS)/views,$(ECO_LOGS),\
-	  eco_view_rules,eco_view_liberty)
+	  eco_view_rules,eco_view_liberty,$(LATE_TECH_LEF))
 
 eco-views: $(ECO_VIEWS)/$(DESIGN).lef
 

@@ -152,36 +152,7 @@ foreach port {clk ring_clk} {
 # measured from the falling edge. The late arrivals are taken, with the SDC's derating.
 sta::find_timing -full_update
 
-proc active_edge {vertex} {
-    set active rise
-    set edges [$vertex out_edge_iterator]
-    while {[$edges has_next]} {
-        set edge [$edges next]
-        if {[$edge role] in {"Reg Clk to Q" "Latch En to Q"}} {
-            set active [[lindex [$edge timing_arcs] 0] from_edge_name]
-            break
-        }
-    }
-    $edges finish
-    return $active
-}
-
-proc latencies {pin} {
-    set vertex [lindex [$pin vertices] 0]
-    set found {}
-    set paths [$vertex path_iterator [active_edge $vertex] max]
-    while {[$paths has_next]} {
-        set path [$paths next]
-        if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> clock mark]} continue
-        set edge [expr {$mark eq "^" ? "rise" : "fall"}]
-        set time [expr {1e9 * ([$path arrival] - [[sta::find_clock $clock] time $edge])}]
-        if {![dict exists $found $clock] || $time > [dict get $found $clock]} {
-            dict set found $clock $time
-        }
-    }
-    $paths finish
-    return $found
-}
+source [file join [file dirname [info script]] clock_latency.tcl]
 
 set sinks {clk {} ring_clk {}}
 set unclocked {}
