@@ -319,7 +319,8 @@ congestion-map:
 # The run writes its figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 6
 
-# A release passes SIGNOFF_FLAGS="--record --release", which runs every check and bars anything open.
+# A release passes SIGNOFF_FLAGS=--release, which runs every check, bars anything open and compares the figures with
+# runs/signoff.csv instead of writing them.
 SIGNOFF_FLAGS ?= --record
 
 signoff: $(BUILD)/final.gds $(ECO_BUILD)/eco.gds
