@@ -1214,9 +1214,11 @@ Clock tree and utilization            A planted late branch, a late port registe
                                       slow: insertion 2.329 ns, skew 0.120 ns, branch means 0.055 ns, port
                                       groups 0.057 ns at most, utilization 67.1 %. At 46f0d95 it failed
                                       (skew 0.231 ns, branch means 0.139 ns).
-Late kit timing record                Missing, cut and swapped summaries fail. On the block of commit
-                                      5a546c1: 23,285 banned cells, setup at slow +0.203 ns under the late
-                                      kit as with the kit's rules, hold at fast +0.084 ns.
+Late kit timing record                Missing, cut and swapped summaries fail. On the block of the release
+                                      commit 767f827: 23,285 banned cells, setup at slow +0.209 ns under the
+                                      late kit as with the kit's rules, hold at fast +0.073 ns.
+Via resistance                        A LEF without via resistance, a layer that the database lacks and a
+                                      missing LEF fail. The kit's LEF sets 20 ohm on Via1 to Via4.
 Scan shift                            Placed and stitched DEF: 17 chains, 18,381 flip-flops, 1,136 to 1,138
                                       cycles on the clk chains and 188 on the ring chain, every bit arrived.
                                       A cut link and an inverted link fail. The final netlist of commit
@@ -1227,9 +1229,10 @@ Four-state                            Synthesized netlist passes. With the core 
 Feed points                           A moved strap changes the points and a DEF without VSS straps fails.
                                       The committed points match the placed straps of commit 5a546c1.
 Hand-off views                        A dropped LEF pin, a removed Liberty arc, a shifted port time, a
-                                      missing GDS and an empty timing report fail. The views of commit
-                                      9bce096 pass: 1419 pins, 16,956 port times within 5.7 ps.
+                                      missing GDS and an empty timing report fail. The views of the release
+                                      commit 767f827 pass: 1419 pins, 16,956 port times within 5.7 ps (ECO:
+                                      6.3 ps).
 ECO changes                           Extra resized cells, misnamed replacement cells, a banned cell left
-                                      and truncated or missing DEFs fail. The ECO of commit 5a546c1 passes
-                                      with 0.05 % of other changes.
+                                      and truncated or missing DEFs fail. The ECO of the release commit
+                                      767f827 passes with 0.09 % of other changes.
 ===================================== =========================================================================

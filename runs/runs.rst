@@ -17,6 +17,8 @@ Date         Commit     Stage        WNS ns  TNS ns    Hold ns   Overflow   DRC 
 2026-12-24   9bce096    final [8]    +0.203  0         +0.082    none [3]   0 [9]     2.734 cells  signoff_closure.rst
 2026-12-24   5a546c1    sign-off     +0.211  0         +0.072    none [3]   0 [4]     2.734 cells  signoff_closure.rst
 2026-12-25   5a546c1    ECO sign-off +0.092  0         +0.079    none [6]   0 [4]     2.907 cells  eco_late_kit.rst
+2026-12-25   767f827    sign-off     +0.211  0         +0.072    none [3]   0 [4]     2.734 cells  release_1_0.rst
+2026-12-25   767f827    ECO sign-off +0.136  0         +0.091    none [6]   0 [4]     2.907 cells  release_1_0.rst
 ============ ========== ============ ======= ========= ========= ========== ========= ============ =====================
 
 [1] Run 8 of the placement record, ideal clocks. [2] Congestion estimate of the placer, no global route.
@@ -27,6 +29,9 @@ fill the row.
 [8] Run 8 of the clock tree attempts; the attempts before it are in the same record. [9] Router DRC; slack from
 the router's extraction with the sign-off corners' rules.
 
-``signoff.csv`` beside this file is written by the sign-off command's ``--record`` option in ``make signoff``. It holds
-the figures of the whole run on a clean checkout of commit ``5a546c1``, for the frozen layout (``rasbora_loc``,
-record ``signoff_closure.rst``) and for the late kit ECO (``rasbora_loc_eco``, record ``eco_late_kit.rst``).
+``signoff.csv`` beside this file is written by the sign-off command's ``--record`` option in ``make signoff``. The
+rows of the frozen layout (``rasbora_loc``) come from the whole run on a clean checkout of commit ``5a546c1``
+(record ``signoff_closure.rst``), and the release run of ``767f827`` read the same figures. The rows of the late kit
+ECO (``rasbora_loc_eco``) come from that run too, except setup, hold, power and the changed cells, which a partial
+run with ``--record`` (slack, power, frozen and goals) renewed on the ECO database of the release build (record
+``eco_late_kit.rst``). A release run compares the figures with the file and does not write it.
