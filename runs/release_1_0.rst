@@ -9,6 +9,11 @@ runs were release runs (``--release``), which run every check, bar anything open
 ``runs/signoff.csv`` instead of writing them. The run started at 03:24 UTC on 2026-12-25 and ended after 171 minutes
 with exit code 2, because one of the project's checks on the ECO failed (below).
 
+A first try at 03:16 passed ``--record --release`` together. It built both databases, but both sign-off runs
+stopped at once with ``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your
+own``. Commit ``767f827`` makes ``--release`` the only flag of a release run, and the run above started again from an
+empty folder.
+
 The frozen layout came out identical to the closure layout (``final.def`` checksum ``e5295d67``), and the ECO to the
 one of the ECO record (``eco.def`` checksum ``84dea77f``).
 
