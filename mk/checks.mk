@@ -31,7 +31,7 @@ SIGNOFF_CORNER_typ := typ_1p20V_25C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
 
 .PHONY: late-kit count-banned check-tm2 check-em check-clock-slew check-clock-tree check-scan check-xprop
-.PHONY: check-late-kit-timing check-views check-eco-views checks growth path-classes
+.PHONY: check-late-kit-timing check-views check-eco-views checks growth path-classes density-report
 .PHONY: checks-test test-scan test-xprop
 
 checks: check-tm2 check-em check-clock-slew check-clock-tree check-scan check-xprop check-late-kit-timing
@@ -75,6 +75,14 @@ check-late-kit-timing: late-kit
 # TopMetal2
 check-tm2:
 	$(CHECK_PYTHON) scripts/check_tm2.py $(CHECK_GDS)
+
+# Layer density for the chip's fill
+# The GDS is read as it lies, and is not made here: a missing one fails the report.
+density-report:
+	mkdir -p $(REPORTS)
+	$(CHECK_PYTHON) scripts/metal_density.py $(CHECK_GDS) --top $(DESIGN) --kit $(KIT) --macro $(SRAM_MASTER) \
+	  > $(REPORTS)/density.rpt || { cat $(REPORTS)/density.rpt; exit 1; }
+	cat $(REPORTS)/density.rpt
 
 # Supply electromigration
 # The sign-off run writes one current table per supply net and empties its folder when it starts, so this runs
@@ -142,7 +150,8 @@ check-eco-views: eco-views
 	$(call check_views,$(ECO_VIEWS),$(ECO_REPORTS)/views,$(LATE_TECH_LEF))
 
 # Tests of the checks on inputs with known faults
-CHECK_TESTS := late_kit tm2 em clock_slew late_kit_timing clock_tree cut_resistance supply_sources growth integration_tables views eco_changes
+CHECK_TESTS := late_kit tm2 em clock_slew late_kit_timing clock_tree cut_resistance supply_sources growth integration_tables views eco_changes \
+  metal_density
 
 # $(1) command that must fail, $(2) logs, $(3) expected message
 expect_failure = if { $(1); } > $(firstword $(2)) 2>&1; then echo "passed on a planted fault, see $(2)"; exit 1; fi; \
