@@ -7,6 +7,9 @@ set_thread_count $::threads
 if {![info exists ::env(ECO_REPAIR_HOOK)] || ![file isfile $::env(ECO_REPAIR_HOOK)]} {
     error "late_kit: ECO_REPAIR_HOOK must name the routed timing repair script"
 }
+if {![info exists ::env(EXTRACTOR)]} {
+    error "late_kit: EXTRACTOR must name OpenROAD's executable"
+}
 
 set late_kit $::env(LATE_KIT)
 set reports $::env(REPORT_DIR)
@@ -48,25 +51,46 @@ proc find_master {name} {
 }
 
 # Extracted timing at the sign-off corners
-# Sign-off times setup at the slow corner with the late rules' capacitance raised by 12 % and hold at the fast one
-# with it lowered by 12 %. Hold comes first, so that the session keeps the setup parasitics.
-# Constraints come after the parasitics, because port delays count from the mean clock arrival.
-proc extract_and_time {label} {
+# The router's own extraction reads 0.1 to 0.3 fF more than sign-off's on every short net, which cost the
+# multipliers' paths up to 95 ps of setup slack. So the ECO times and repairs on OpenROAD's extractor, the one that
+# sign-off runs, on a DEF of the database at hand: slow with the late rules' capacitance raised by 12 %, fast with
+# it lowered by 12 %, both extracted side by side. Constraints come after the parasitics, because port delays count
+# from the mean clock arrival.
+set extractor_lefs [list $late_kit/[file tail $::tech_lef] $::cell_lef $::sram_lef]
+proc signoff_parasitics {label} {
+    set def $::reports/$label.def
+    write_def $def
+    set jobs ""
+    foreach {corner rules} [list slow $::rules_max fast $::rules_min] {
+        append jobs [format {DEF=%s LEFS='%s' RULES=%s SPEF=%s %s -no_splash -no_init -threads 1 -exit %s > %s 2>&1 & %s=$!; } \
+            $def $::extractor_lefs $rules $::reports/${label}_$corner.spef $::env(EXTRACTOR) \
+            [file normalize scripts/extract_spef.tcl] $::reports/${label}_$corner.log $corner]
+    }
+    if {[catch {exec sh -c "$jobs wait \$slow && wait \$fast"} message]} {
+        error "late_kit: extraction of $label failed: $message"
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::reports/${label}_$corner.spef
+        file delete $::reports/${label}_$corner.spef
+    }
+    file delete $def
+    read_sdc $::env(SDC_FILE)
+}
+
+proc timing_line {label} {
     set line "$label:"
-    foreach {check rules corner} [list hold $::rules_min fast setup $::rules_max slow] {
-        extract_parasitics -ext_model_file $rules
-        set spef $::reports/$label.spef
-        write_spef $spef
-        read_spef $spef
-        file delete $spef
-        read_sdc $::env(SDC_FILE)
-        set path_delay [expr {$check eq "setup" ? "max" : "min"}]
+    foreach {check path_delay corner} {hold min fast setup max slow} {
         append line [format " %s WNS %.3f ns, TNS %.2f ns (%s);" $check \
             [sta::time_sta_ui [sta::worst_slack_cmd $path_delay]] \
             [sta::time_sta_ui [sta::total_negative_slack_cmd $path_delay]] $corner]
     }
     puts "late_kit: $line"
     return $line
+}
+
+proc extract_and_time {label} {
+    signoff_parasitics $label
+    return [timing_line $label]
 }
 set summary [open $reports/eco_summary.rpt w]
 puts $summary [extract_and_time frozen]
@@ -326,6 +350,20 @@ foreach name [dict keys $touched_nets] {
     }
 }
 puts "late_kit: wires of $destroyed nets destroyed"
+
+# Tracks beside the clock wires
+# The router would pack the nets that it routes again onto the free tracks beside the clock wires, which adds
+# 0.8 pF of coupling to the clock nets and slows the branches unequally. Blockages keep those tracks free on
+# Metal3 to Metal5 until the ECO's routing is done. Metal1 and Metal2 are left open for pin access.
+write_def $reports/keepout.def
+exec python3 scripts/clock_keepout.py --def $reports/keepout.def --lef $late_kit/[file tail $::tech_lef] \
+    --layers Metal3 Metal4 Metal5 --out $reports/clock_keepout.tcl >@ stdout
+file delete $reports/keepout.def
+source $reports/clock_keepout.tcl
+set line "clock keepout: [llength $::clock_keepouts] blockages on the tracks beside the clock wires while routing"
+puts "late_kit: $line"
+puts $summary $line
+
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 detailed_route -output_drc $reports/drc_replaced.rpt -droute_end_iter 64 -verbose 1
 puts $summary [extract_and_time replaced]
@@ -338,14 +376,96 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Timing repair on extracted wires under the late rules
-# The repair extracts one set of parasitics for both corners. It takes those of the slow corner, which read hold
-# at the fast corner no better than the lower capacitance does. Hold repair has only the shortest delay cell and
-# buffers left.
-set ::eco_rules $rules_max
+# Timing repair on sign-off's parasitics
+# Each round repairs hold and setup on the latest extraction. The new and resized cells then find room with every
+# other cell locked, and each net whose pins changed, or that reaches a cell that changed, is routed again. Hold
+# repair has only the shortest delay cell and buffers left. Rounds go on while a slack is negative, three at most.
+proc connections {} {
+    set found [dict create]
+    foreach net [$::block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        dict set found [$net getName] [lsort [lmap iterm [$net getITerms] {
+            list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+    }
+    return $found
+}
+
+proc masters {} {
+    set found [dict create]
+    foreach inst [$::block getInsts] {
+        if {[is_standard_cell $inst]} {
+            dict set found [$inst getName] [[$inst getMaster] getName]
+        }
+    }
+    return $found
+}
+
 set ::eco_setup_margin $::setup_margin
 set ::eco_hold_margin $::hold_margin
-source $::env(ECO_REPAIR_HOOK)
+for {set round 1} {$round <= 3} {incr round} {
+    set nets_before [connections]
+    set masters_before [masters]
+    global_route -start_incremental
+    source $::env(ECO_REPAIR_HOOK)
+
+    set changed {}
+    set changed_names [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[is_standard_cell $inst] && (![dict exists $masters_before $name]
+                || [dict get $masters_before $name] ne [[$inst getMaster] getName])} {
+            lappend changed $inst
+            dict set changed_names $name 1
+        }
+    }
+    set touched [dict create]
+    dict for {name pins} [connections] {
+        if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+            dict set touched $name 1
+        }
+    }
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] 1
+            }
+        }
+    }
+
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
+            lappend locked $inst
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    global_connect
+    check_placement
+
+    set destroyed 0
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    puts "late_kit: repair round $round changed [llength $changed] cells, wires of $destroyed of\
+        [dict size $touched] touched nets destroyed"
+    global_route -end_incremental -congestion_report_file $reports/congestion_repair_$round.rpt
+    detailed_route -output_drc $reports/drc_repair_$round.rpt -droute_end_iter 64 -verbose 1
+    puts $summary [extract_and_time repair_$round]
+    if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+        break
+    }
+}
 
 # Antennas
 set antennas [check_antennas -report_file $reports/antennas.rpt]
@@ -355,6 +475,9 @@ for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
     set antennas [check_antennas -report_file $reports/antennas.rpt]
 }
 puts $summary "antenna violations: $antennas"
+foreach obstruction $::clock_keepouts {
+    odb::dbObstruction_destroy $obstruction
+}
 
 # Fill
 filler_placement $::fill_cells

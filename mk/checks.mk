@@ -51,13 +51,14 @@ count-banned:
 # One session per corner, mode and rules file. A session that fails leaves no summary, so the report fails on it.
 # Each corner takes the rules as sign-off does: capacitance times 1.12 at slow and 0.88 at fast.
 LATE_KIT_TIMING := $(CHECKS)/late_kit_timing
+EXTRACTOR ?= openroad
 late_kit_rules_slow = $(LATE_KIT_TIMING)/rules/$(1)_max.rules
 late_kit_rules_typ = $(2)
 late_kit_rules_fast = $(LATE_KIT_TIMING)/rules/$(1)_min.rules
 LATE_KIT_RULES = $(LATE_KIT)/$(notdir $(RCX_RULES))
 
 late_kit_session = CORNER=$(1) MODE=$(2) RULES=$(3) RULES_FILE=$(4) SDC_FILE=constraints/$(2).sdc \
-  INPUT_DB=$(BUILD)/final.odb REPORT_DIR=$(LATE_KIT_TIMING) THREADS=$(THREADS) \
+  INPUT_DB=$(BUILD)/final.odb REPORT_DIR=$(LATE_KIT_TIMING) EXTRACTOR=$(EXTRACTOR) THREADS=$(THREADS) \
   $(call layout_script,scripts/late_kit_timing.tcl,$(LATE_KIT_TIMING)/$(1)_$(2)_$(3).log) \
   || tail -n 5 $(LATE_KIT_TIMING)/$(1)_$(2)_$(3).log;
 
@@ -69,6 +70,7 @@ check-late-kit-timing: late-kit
 	@$(foreach corner,slow typ fast,$(foreach mode,func shift,\
 	  $(call late_kit_session,$(corner),$(mode),nominal,$(call late_kit_rules_$(corner),nominal,$(RCX_RULES))) \
 	  $(call late_kit_session,$(corner),$(mode),late,$(call late_kit_rules_$(corner),late,$(LATE_KIT_RULES)))))
+	rm -f $(LATE_KIT_TIMING)/*.spef
 	python3 scripts/late_kit_report.py --sessions $(LATE_KIT_TIMING) --design $(BUILD)/final.def \
 	  --out $(CHECKS)/late_kit_timing.rpt
 
@@ -142,7 +144,8 @@ check-eco-views: eco-views
 	$(call check_views,$(ECO_VIEWS),$(ECO_REPORTS)/views,$(LATE_TECH_LEF))
 
 # Tests of the checks on inputs with known faults
-CHECK_TESTS := late_kit tm2 em clock_slew late_kit_timing clock_tree cut_resistance supply_sources growth integration_tables views eco_changes
+CHECK_TESTS := late_kit tm2 em clock_slew late_kit_timing clock_tree cut_resistance supply_sources growth integration_tables views eco_changes \
+  timer_table
 
 # $(1) command that must fail, $(2) logs, $(3) expected message
 expect_failure = if { $(1); } > $(firstword $(2)) 2>&1; then echo "passed on a planted fault, see $(2)"; exit 1; fi; \

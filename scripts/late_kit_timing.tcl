@@ -19,13 +19,25 @@ foreach file $::lib_files($corner) {
 set ::clock_tree_built 1
 
 # Parasitics
-# The timer is given the extraction through a SPEF file, because some tools keep a fresh extraction from timing
-# until it is read back. The file is scratch and goes once it is read.
-extract_parasitics -ext_model_file $::env(RULES_FILE)
-set spef $reports/$session.spef
-write_spef $spef
+# They come from OpenROAD's extractor, the one that sign-off runs, because the router's own extraction reads 0.1 to
+# 0.3 fF more on every short net. The sessions of one corner and one set of rules share the file, which the first
+# of them writes, and the timer takes it through SPEF.
+set spef $reports/${corner}_$rules.spef
+if {![file exists $spef]} {
+    set def $reports/$session.def
+    write_def $def
+    set ::env(DEF) $def
+    set ::env(LEFS) [list $::tech_lef $::cell_lef $::sram_lef]
+    set ::env(RULES) $::env(RULES_FILE)
+    set ::env(SPEF) $spef.part
+    if {[catch {exec $::env(EXTRACTOR) -no_splash -no_init -threads 1 -exit scripts/extract_spef.tcl \
+            > $reports/${corner}_${rules}_extract.log 2>@1} message]} {
+        error "late_kit_timing: extraction failed, see $reports/${corner}_${rules}_extract.log: $message"
+    }
+    file rename $spef.part $spef
+    file delete $def
+}
 read_spef $spef
-file delete $spef
 
 # Constraints
 # They come after the parasitics, because their port delays count from the register nearest the mean clock arrival.
@@ -39,6 +51,16 @@ foreach {check delay} {setup max hold min} {
     report_checks -path_delay $delay -group_path_count 5 -sort_by_slack -slack_max $bound \
         -format full_clock_expanded > $reports/${session}_$check.rpt
 }
+
+# Twenty worst endpoints of each check and path group, for comparison with sign-off's timer
+set table [open $reports/${session}_endpoints.tsv w]
+foreach {check delay} {setup max hold min} {
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
+        puts $table [join [list $check [get_full_name [get_property $path endpoint]] \
+            [format %.4f [get_property $path slack]]] "\t"]
+    }
+}
+close $table
 
 # Summary line, written last so that a broken session leaves none
 set line [format "%s %s %s: setup WNS %.3f ns, TNS %.2f ns, hold WNS %.3f ns, TNS %.2f ns" $corner $mode $rules \
