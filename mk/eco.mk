@@ -25,7 +25,7 @@ $(LATE_KIT)/banned_cells.txt: $(ECO_BUILD)/late_kit.sum
 # The script writes its database even when a limit fails, for inspection, so make drops it then.
 $(ECO_BUILD)/eco.sum: $(BUILD)/final.odb $(LATE_KIT)/banned_cells.txt FORCE
 	@$(call stamp,$< $(LATE_KIT_FILES) $(RCX_RULES) eco/late_kit.tcl scripts/cut_resistance.tcl \
-	  scripts/clock_latency.tcl scripts/rc_corners.py $(ECO_REPAIR_HOOK) flow/config.tcl $(SDC_FUNC) mk/eco.mk \
+	  scripts/extract_spef.tcl scripts/clock_keepout.py scripts/clock_latency.tcl scripts/rc_corners.py $(ECO_REPAIR_HOOK) flow/config.tcl $(SDC_FUNC) mk/eco.mk \
 	  tools/flow.mk,$(THREADS))
 
 $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.sum
@@ -34,7 +34,7 @@ $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.sum
 	python3 scripts/rc_corners.py --rules $(RCX_RULES) --name nominal --out $(ECO_RULES)
 	INPUT_DB=$(BUILD)/final.odb LATE_KIT=$(LATE_KIT) OUTPUT=$(ECO_BUILD)/eco REPORT_DIR=$(ECO_REPORTS)/eco \
 	  RULES_MAX=$(ECO_RULES)/late_max.rules RULES_MIN=$(ECO_RULES)/late_min.rules \
-	  SDC_FILE=$(SDC_FUNC) SDC_SCAN_FREE=1 ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK) THREADS=$(THREADS) \
+	  SDC_FILE=$(SDC_FUNC) SDC_SCAN_FREE=1 ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK) EXTRACTOR=$(EXTRACTOR) THREADS=$(THREADS) \
 	  $(call layout_script,eco/late_kit.tcl,$(ECO_LOGS)/eco.log) \
 	  || { tail -n 30 $(ECO_LOGS)/eco.log; rm -f $(ECO_BUILD)/eco.odb; exit 1; }
 	cat $(ECO_REPORTS)/eco/eco_summary.rpt
@@ -60,7 +60,7 @@ corner_rules_typ = $(2)
 corner_rules_fast = $(ECO_RULES)/$(1)_min.rules
 
 eco_session = CORNER=$(1) MODE=$(2) RULES=$(3) RULES_FILE=$(4) SDC_FILE=constraints/$(2).sdc \
-  INPUT_DB=$(ECO_BUILD)/eco.odb REPORT_DIR=$(ECO_TIMING) THREADS=$(THREADS) \
+  INPUT_DB=$(ECO_BUILD)/eco.odb REPORT_DIR=$(ECO_TIMING) EXTRACTOR=$(EXTRACTOR) THREADS=$(THREADS) \
   $(call layout_script,scripts/late_kit_timing.tcl,$(ECO_TIMING)/$(1)_$(2)_$(3).log) \
   || tail -n 5 $(ECO_TIMING)/$(1)_$(2)_$(3).log;
 
@@ -70,6 +70,7 @@ eco-timing: $(ECO_BUILD)/eco.odb
 	@$(foreach corner,slow typ fast,$(foreach mode,func shift,\
 	  $(call eco_session,$(corner),$(mode),nominal,$(call corner_rules_$(corner),nominal,$(RCX_RULES))) \
 	  $(call eco_session,$(corner),$(mode),late,$(call corner_rules_$(corner),late,$(LATE_RULES)))))
+	rm -f $(ECO_TIMING)/*.spef
 	python3 scripts/late_kit_report.py --sessions $(ECO_TIMING) --design $(ECO_BUILD)/eco.def \
 	  --out $(ECO_REPORTS)/eco_timing.rpt
 	@if grep -h " late: " $(ECO_TIMING)/*_late.summary | grep -q "WNS -"; then \
@@ -108,9 +109,9 @@ eco-views: $(ECO_VIEWS)/$(DESIGN).lef
 # is a prerequisite, so the checks read the ECO as it stands. Every check runs even if another fails.
 ECO_CHECKS := $(ECO_BUILD)/checks
 ECO_SIGNOFF_OUT := build/signoff/$(DESIGN)_eco
-ECO_CHECK_TARGETS := check-tm2 check-em check-clock-slew check-clock-tree check-scan check-xprop eco-changes
+ECO_CHECK_TARGETS := check-tm2 check-em check-clock-slew check-clock-tree check-scan check-xprop eco-changes eco-timer-table
 
-.PHONY: eco-checks eco-changes eco-report
+.PHONY: eco-checks eco-changes eco-report eco-timer-table
 
 eco-checks:
 	$(MAKE) -k $(ECO_CHECK_TARGETS) CHECKS=$(ECO_CHECKS) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
@@ -131,3 +132,16 @@ eco-report:
 	$(ECO_CHANGES) --hold-cells --liberty $(LATE_KIT)/$(notdir $(word 2,$(CELL_LIBS))) --timing $(ECO_TIMING) \
 	  --frozen-timing $(LATE_KIT_TIMING) > $(ECO_REPORTS)/hold_cells.rpt || { cat $(ECO_REPORTS)/hold_cells.rpt; exit 1; }
 	cat $(ECO_REPORTS)/hold_cells.rpt
+
+# The ECO's timer against sign-off's at the ten worst setup and hold endpoints, within 10 ps
+# The sessions are those of make eco-timing with the late rules, and sign-off's slack that of the ECO's own run.
+ECO_SIGNOFF_TIMING = $(ECO_SIGNOFF_OUT)/timing/func
+
+eco-timer-table:
+	mkdir -p $(ECO_REPORTS)
+	python3 scripts/timer_table.py --setup-session $(ECO_TIMING)/slow_func_late_endpoints.tsv \
+	  --hold-session $(ECO_TIMING)/fast_func_late_endpoints.tsv \
+	  --setup-signoff $(ECO_SIGNOFF_TIMING)/slow_1p08V_125C/sta.tsv \
+	  --hold-signoff $(ECO_SIGNOFF_TIMING)/fast_1p32V_m40C/sta.tsv > $(ECO_REPORTS)/timer_table.rpt; \
+	  status=$$?; cat $(ECO_REPORTS)/timer_table.rpt; exit $$status
+
