@@ -145,3 +145,35 @@ eco-timer-table:
 	  --hold-signoff $(ECO_SIGNOFF_TIMING)/fast_1p32V_m40C/sta.tsv > $(ECO_REPORTS)/timer_table.rpt; \
 	  status=$$?; cat $(ECO_REPORTS)/timer_table.rpt; exit $$status
 
+# Trial of a second remedy for the clock branch means: smaller buffers at the roots of the earliest branches
+# It works on a copy of an ECO database (ECO_TRIAL_DB, with its DEF and netlist beside it) and leaves that as it
+# is. scripts/clock_balance.tcl chooses the buffers on OpenROAD's extraction of the input at slow, and the clock tree
+# check reads the same extraction of the input and of the result.
+ECO_TRIAL := $(ECO_BUILD)/balance_trial
+ECO_TRIAL_DB ?= $(ECO_BUILD)/eco.odb
+ECO_TRIAL_GOAL ?= 0.065
+trial_lefs = $(LATE_TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+trial_extract = DEF=$(1).def LEFS="$(trial_lefs)" RULES=$(ECO_RULES)/late_max.rules SPEF=$(ECO_TRIAL)/$(2).spef \
+  $(EXTRACTOR) -no_splash -no_init -threads 1 -exit scripts/extract_spef.tcl > $(ECO_TRIAL)/$(2)_extract.log 2>&1
+trial_tree = CORNER=slow LIBERTY="$(call eco_view_liberty,slow)" DESIGN=$(DESIGN) NETLIST=$(1).v \
+  SPEF=$(ECO_TRIAL)/$(2).spef SDC=$(SDC_FUNC) DEF=$(1).def LEF="$(trial_lefs)" REPORT_DIR=$(ECO_TRIAL)/$(2) \
+  sta -no_init -exit scripts/check_clock_tree.tcl > $(ECO_TRIAL)/$(2)_clock_tree.log 2>&1
+
+.PHONY: eco-balance-trial
+eco-balance-trial:
+	rm -rf $(ECO_TRIAL)
+	mkdir -p $(ECO_TRIAL)
+	$(call trial_extract,$(basename $(ECO_TRIAL_DB)),before)
+	-$(call trial_tree,$(basename $(ECO_TRIAL_DB)),before)
+	LIBERTY="$(call eco_view_liberty,slow)" NETLIST=$(basename $(ECO_TRIAL_DB)).v SPEF=$(ECO_TRIAL)/before.spef \
+	  SDC=$(SDC_FUNC) DESIGN=$(DESIGN) GOAL=$(ECO_TRIAL_GOAL) OUT=$(ECO_TRIAL)/resizes.txt \
+	  sta -no_init -exit scripts/clock_balance.tcl > $(ECO_TRIAL)/balance.log 2>&1 \
+	  || { tail -n 5 $(ECO_TRIAL)/balance.log; exit 1; }
+	grep "^clock_balance" $(ECO_TRIAL)/balance.log
+	INPUT_DB=$(ECO_TRIAL_DB) RESIZES=$(ECO_TRIAL)/resizes.txt OUTPUT=$(ECO_TRIAL)/eco REPORT_DIR=$(ECO_TRIAL) \
+	  THREADS=$(THREADS) $(call layout_script,eco/clock_balance.tcl,$(ECO_TRIAL)/resize.log) \
+	  || { tail -n 20 $(ECO_TRIAL)/resize.log; exit 1; }
+	$(call trial_extract,$(ECO_TRIAL)/eco,after)
+	-$(call trial_tree,$(ECO_TRIAL)/eco,after)
+	rm -f $(ECO_TRIAL)/*.spef
+	@grep -h "clk  \|span\|check_clock_tree: [PF]" $(ECO_TRIAL)/before_clock_tree.log $(ECO_TRIAL)/after_clock_tree.log
