@@ -1,10 +1,11 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started, by engineers who had no part in it.
-Each finding below came with a failing case. A second set of cases (rows S1 to S5) came from a later reading of the
-plan and the requirements, and a third (rows F1 to F5) from a review of the routed layout at RTL freeze. The last column names the testbench run (``+test=NAME``) or flow run that covers the
-finding. Where that run does not pass yet, the pending lists say so.
+This review is an independent reading of the plan against the requirements, made before design work started to
+find faults in the plan. Each finding below came with a failing case. A second set of cases (rows S1 to S5) came
+from a later reading of the plan and the requirements, a third (rows F1 to F5) from a review of the routed layout
+at RTL freeze, and a fourth (rows E1 to E5) from a review of release 1.0. The last column names the testbench run
+(``+test=NAME``) or flow run that covers the finding. Where that run does not pass yet, the pending lists say so.
 
 ==== ======== ============================================= ================================================= ==========================
 Row  Severity Failing case                                  Fix                                               Covered by
@@ -92,4 +93,26 @@ F4   medium   Cells grow 19 % and area 23 % from            Growth broken down b
 F5   medium   Setup at +0.092 ns is thin, and no record     Worst endpoints grouped by class                  ``make path-classes``,
               says which class of path binds.               (``make path-classes``); the closure record names closure record
                                                             the binding class and the next fix.
+E1   medium   Under the late kit the ECO's ``clk`` branch   While the ECO routes, blockages keep the free     ECO record, attempts 7
+              means span 0.083 ns at slow against 0.075     tracks beside the clock wires below the gates     to 10 (``make
+              (release 1.0). The ECO's reroutes put nets    free on Metal3 to Metal5 (``scripts/clock_        eco-balance-trial``);
+              on the free tracks beside the clock wires     keepout.py``). Smaller root buffers on the        ``make eco-checks`` on
+              (0.8 pF of new coupling, unequal between      earliest branches were tried as well and are not  the release 1.1 run's
+              branches), on top of the late kit's unequal   used, so the clock tree stays as frozen.          parasitics
+              slowdown of the branches.
+E2   medium   The ECO's timer read +0.041 ns of setup at    The ECO and the late kit timing sessions extract  ``make eco-timer-table``,
+              slow where sign-off read +0.136 ns, and the   with OpenROAD's extractor, the one that sign-off  ECO record
+              ECO's repair decided on it.                   runs. The router's own extraction read 0.1 to
+                                                            0.3 fF more on every short net.
+E3   low      A release of over 10,000 cells leaves out     The frozen DEF passed the extra rules in the      release 1.1 record,
+              the kit's extra DRC rules, and no run checks  closure run; on the ECO's DEF a whole run is      ``make density-report``
+              density.                                      still open (README, What is open). The
+                                                            integration notes state that the block carries
+                                                            no fill and what the chip's fill must leave
+                                                            clear.
+E4   low      The ECO's rows of the sign-off record mixed   One whole recording run of the ECO that release   release 1.1 record
+              two builds of the ECO.                        1.1 hands over rewrites them; still open (README,
+                                                            What is open).
+E5   low      The first paragraph credited the review to    The paragraph says what was done.                 this document
+              engineers who do not exist.
 ==== ======== ============================================= ================================================= ==========================

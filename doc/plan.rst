@@ -1033,7 +1033,26 @@ leaves the tree's cells, places and sinks as they are, and the register's nets a
 Every other cell stays locked while the new ones are legalized. The touched nets are rerouted incrementally, and the
 routed repair then works on the late rules at the sign-off corners' capacitance (1.12 for setup at slow, 0.88 for
 hold at fast). The script counts cells added, removed and resized beyond the replacement against the 3 % bound, and
-fails on a banned cell left, a moved macro, a router violation or an unrouted net. ``signoff/rasbora_loc_eco.toml``
+fails on a banned cell left, a moved macro, a router violation or an unrouted net.
+
+The ECO times and repairs on parasitics from OpenROAD's extractor, the one that sign-off runs, on a DEF of the
+database at hand (``scripts/extract_spef.tcl``). The router's own extraction reads 0.1 to 0.3 fF more than sign-off's
+on every short net, on the frozen layout as on the ECO. The frozen layout's setup is bound by the SRAM reads and
+hardly sees it, but after the replacement the multipliers' paths bind, and there the router's extraction read 95 ps
+less setup slack than sign-off. Each repair round repairs hold and then setup on the latest extraction, legalizes the
+changed cells with all others locked, reroutes every net whose pins changed and extracts again, three rounds at
+most. The cells stay where they are and the clock tree as it is.
+
+The frozen router left the tracks beside most clock wires free, but the ECO's router packs the nets that it routes
+again onto them. In the first ECO this added 0.8 pF of coupling to the clock nets below the clock gates, unequally
+between branches, and took the spread of the branch means at slow from 0.055 to 0.079 ns. Before the touched nets
+are routed, the ECO therefore blocks the free stretches of the tracks next to every clock wire on Metal3 to Metal5
+(``scripts/clock_keepout.py``), and removes the blockages once the ECO's routing is done. Each blockage keeps the
+layer's spacing to every shape in place. The clock nets above the gates carry the tree's own double-spacing rule
+and get no blockages, because a blockage inside that spacing makes the router reroute the clock net itself. With
+the blockages the branch means span 0.064 ns at slow, against the target of 0.075, and the tree stays as frozen. The
+other remedy, smaller root buffers on the earliest branches (``make eco-balance-trial``), reached 0.074 ns on
+release 1.0's ECO and would change the tree, so the ECO does not use it (see the late kit ECO record). ``signoff/rasbora_loc_eco.toml``
 signs the result off with the late kit's LEF, Liberty and rules, and a ``[frozen]`` table for pins, pin order,
 outline and the clock tree, which the ECO leaves as it is.
 
@@ -1188,9 +1207,19 @@ Late kit timing record
 
 ``make check-late-kit-timing`` derives the late kit, then extracts the routed database once with the kit's rules and
 once with the raised ones, and times each in ``func`` and ``shift`` at the slow, typical and fast corners, one corner
-and rules file per session (``scripts/late_kit_timing.tcl``). ``scripts/late_kit_report.py`` collects the twelve
-summaries and the banned instances of the routed DEF into one table. Negative slack under the late kit is recorded
-and does not fail the check, because the ECO repairs it. A missing or unreadable summary fails.
+and rules file per session (``scripts/late_kit_timing.tcl``). The extraction is OpenROAD's, as in sign-off
+(``scripts/extract_spef.tcl``). ``scripts/late_kit_report.py`` collects the twelve summaries and the banned instances
+of the routed DEF into one table. Negative slack under the late kit is recorded and does not fail the check, because
+the ECO repairs it. A missing or unreadable summary fails. ``make eco-timing`` runs the same sessions on the ECO.
+
+ECO timer against sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-timer-table`` (part of ``make eco-checks``) takes the ten worst setup endpoints of the ECO's slow
+functional session and the ten worst hold endpoints of its fast one, with the late rules, and looks up sign-off's
+slack at each in the ECO's sign-off run (``scripts/timer_table.py``). Each must agree within 10 ps, and sign-off's own
+ten worst endpoints must be among the sessions' worst, so that the ECO's repair decides on the figures that sign-off
+will read.
 
 Runs
 ~~~~
@@ -1215,8 +1244,9 @@ Clock tree and utilization            A planted late branch, a late port registe
                                       groups 0.057 ns at most, utilization 67.1 %. At 46f0d95 it failed
                                       (skew 0.231 ns, branch means 0.139 ns).
 Late kit timing record                Missing, cut and swapped summaries fail. On the block of the release
-                                      commit 767f827: 23,285 banned cells, setup at slow +0.209 ns under the
-                                      late kit as with the kit's rules, hold at fast +0.073 ns.
+                                      commit 149bd35, with OpenROAD's extraction: 23,285 banned cells, setup at
+                                      slow +0.211 ns under the late kit as with the kit's rules (sign-off:
+                                      +0.211 ns), hold at fast +0.073 ns.
 Via resistance                        A LEF without via resistance, a layer that the database lacks and a
                                       missing LEF fail. The kit's LEF sets 20 ohm on Via1 to Via4.
 Scan shift                            Placed and stitched DEF: 17 chains, 18,381 flip-flops, 1,136 to 1,138
@@ -1234,5 +1264,9 @@ Hand-off views                        A dropped LEF pin, a removed Liberty arc, 
                                       6.3 ps).
 ECO changes                           Extra resized cells, misnamed replacement cells, a banned cell left
                                       and truncated or missing DEFs fail. The ECO of the release commit
-                                      767f827 passes with 0.09 % of other changes.
+                                      149bd35 passes with 0.08 % of other changes (767f827: 0.09 %).
+Timer against sign-off                A gap over 10 ps, an endpoint that sign-off lacks, a worse sign-off
+                                      endpoint that the sessions lack, a short line and a missing file fail.
+                                      On the ECO of the release commit 149bd35 the ten worst setup and hold
+                                      endpoints lie within 1.7 ps of sign-off's slack.
 ===================================== =========================================================================

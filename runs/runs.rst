@@ -19,6 +19,8 @@ Date         Commit     Stage        WNS ns  TNS ns    Hold ns   Overflow   DRC 
 2026-12-25   5a546c1    ECO sign-off +0.092  0         +0.079    none [6]   0 [4]     2.907 cells  eco_late_kit.rst
 2026-12-25   767f827    sign-off     +0.211  0         +0.072    none [3]   0 [4]     2.734 cells  release_1_0.rst
 2026-12-25   767f827    ECO sign-off +0.136  0         +0.091    none [6]   0 [4]     2.907 cells  release_1_0.rst
+2026-12-25   149bd35    sign-off     +0.211  0         +0.072    none [3]   0 [4]     2.734 cells  release_1_1.rst
+2026-12-25   149bd35    ECO sign-off +0.042  0         +0.101    none [6]   0 [4]     2.907 cells  release_1_1.rst
 ============ ========== ============ ======= ========= ========= ========== ========= ============ =====================
 
 [1] Run 8 of the placement record, ideal clocks. [2] Congestion estimate of the placer, no global route.
