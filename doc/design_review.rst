@@ -104,15 +104,13 @@ E2   medium   The ECO's timer read +0.041 ns of setup at    The ECO and the late
               slow where sign-off read +0.136 ns, and the   with OpenROAD's extractor, the one that sign-off  ECO record
               ECO's repair decided on it.                   runs. The router's own extraction read 0.1 to
                                                             0.3 fF more on every short net.
-E3   low      A release of over 10,000 cells leaves out     The frozen DEF passed the extra rules in the      release 1.1 record,
-              the kit's extra DRC rules, and no run checks  closure run; on the ECO's DEF a whole run is      ``make density-report``
-              density.                                      still open (README, What is open). The
-                                                            integration notes state that the block carries
-                                                            no fill and what the chip's fill must leave
-                                                            clear.
+E3   low      A release of over 10,000 cells leaves out     Each handed-over DEF passed the extra rules in a  release 1.1 record,
+              the kit's extra DRC rules, and no run checks  whole sign-off run (closure run, ECO recording    ``make density-report``
+              density.                                      run). The integration notes state that the
+                                                            block carries no fill and what the chip's fill
+                                                            must leave clear.
 E4   low      The ECO's rows of the sign-off record mixed   One whole recording run of the ECO that release   release 1.1 record
-              two builds of the ECO.                        1.1 hands over rewrites them; still open (README,
-                                                            What is open).
+              two builds of the ECO.                        1.1 hands over wrote them.
 E5   low      The first paragraph credited the review to    The paragraph says what was done.                 this document
               engineers who do not exist.
 ==== ======== ============================================= ================================================= ==========================

@@ -140,7 +140,7 @@ Rule decks of each database
 
 A release run of over 10,000 cells leaves the kit's extra DRC rules out, as the notes above say, and no run checks
 density, because the block carries no fill (the integration notes, section Metal fill and density). The extra rules
-ran and passed on the frozen layout in a whole sign-off run. On the ECO they have not yet run to the end:
+ran, and passed, in a whole sign-off run on each handed-over layout:
 
 ============================ ============================== ===================================================
 Database                     Run                            DRC item and notes
@@ -148,12 +148,32 @@ Database                     Run                            DRC item and notes
 Frozen ``final.def``,        whole sign-off run on a clean  ``PASS drc 3 of 3 items passed, 6750 s``; deck: ran
 checksum ``e5295d67``        checkout of ``5a546c1``        862 KLayout rules; notes: black boxes, not checked
 (SHA-256 ``53d695b0...``)    (closure record)               inside: the SRAM (the kit's); density was not checked
-ECO ``eco.def``, checksum    ``--only drc`` run at          ``ERROR drc 2 of 3 items passed, 4651 s``: the
-``a8ce689b``                 ``149bd35`` beside the         extra rules' KLayout run ran out of memory
-                             release run                    (exit -9), so there is no result
+ECO ``eco.def``, checksum    whole recording run of         ``PASS drc 3 of 3 items passed, 6331 s``; deck: ran
+``a8ce689b``                 ``149bd35`` (below)            862 KLayout rules; notes: black boxes, not checked
+                                                            inside: the SRAM (the kit's); density was not checked
 ============================ ============================== ===================================================
 
-The release runs ran 590 rules on each layout. The 272 that they leave out are the kit's extra rules.
+The release runs ran 590 rules on each layout. The 272 that they leave out are the kit's extra rules. An earlier
+``--only drc`` run on the ECO beside the release run ended in ERROR, because the operating system ended its
+KLayout run when memory ran out (exit -9).
+
+Record of the ECO
+-----------------
+
+After the release run, ``signoff run signoff/rasbora_loc_eco.toml --record -j 6`` ran on the same ECO database in
+the main build (``eco.def`` checksum ``a8ce689b``) and rewrote every row of ``rasbora_loc_eco`` in
+``runs/signoff.csv``. Lines of its report::
+
+    PASS  drc          3 of 3 items passed, 6331 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    figures: ... cell_area_um2=2.9073e+06 wire_length_um=1.0458e+07 power_mw=258.69 period_ns=6.25
+      setup_slack_ns=0.042221 hold_slack_ns=0.10077 ... eco_cells_changed=69943
+    SIGNOFF PASS rasbora_loc_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its figures are those of the release run. Two earlier starts of it, beside the release run, were ended by the
+operating system when the machine's 47 GB ran out, so the machine runs one sign-off run at a time.
 
 Hand-off views
 --------------
@@ -171,11 +191,8 @@ check (``runs/release_1_0.rst``). The integration notes take the ECO's clock fig
 What is open
 ------------
 
-* The ECO's rows of ``runs/signoff.csv`` still mix two builds of release 1.0's ECO, and this release run compared its
-  figures with them (within 2 %). A whole recording run of this ECO, which rewrites them and runs the kit's extra
-  DRC rules on it, could not run beside the release run: twice, two sign-off runs side by side ran out of the
-  machine's 47 GB, and the operating system ended the recording run. It has not been run to its end yet.
-* So the extra DRC rules have not passed on the ECO's layout yet. They passed on the frozen layout (closure record).
+* This release run compared the ECO's figures with the rows of release 1.0's ECO (within 2 %), because the recording
+  run of this ECO came after it.
 * The frozen flow's own stages keep the router's extraction and the platform's via resistance, because the layout
   is frozen. Only the ECO, the views and the late kit sessions extract as sign-off does.
 * The ECO's setup slack on the late kit is +0.042 ns at slow. The repair aims at the target of 0 and stops once it is

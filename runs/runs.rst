@@ -34,6 +34,5 @@ the router's extraction with the sign-off corners' rules.
 ``signoff.csv`` beside this file is written by the sign-off command's ``--record`` option in ``make signoff``. The
 rows of the frozen layout (``rasbora_loc``) come from the whole run on a clean checkout of commit ``5a546c1``
 (record ``signoff_closure.rst``), and the release run of ``767f827`` read the same figures. The rows of the late kit
-ECO (``rasbora_loc_eco``) come from that run too, except setup, hold, power and the changed cells, which a partial
-run with ``--record`` (slack, power, frozen and goals) renewed on the ECO database of the release build (record
-``eco_late_kit.rst``). A release run compares the figures with the file and does not write it.
+ECO (``rasbora_loc_eco``) come from one whole run with ``--record`` on the ECO of commit ``149bd35`` (record
+``release_1_1.rst``). A release run compares the figures with the file and does not write it.
