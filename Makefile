@@ -351,5 +351,5 @@ clean:
 # Routed layout: no router violation or negative slack that the pending list does not name
 check-route: $(VIEWS)/$(DESIGN).lef
 	python3 scripts/check_route.py $(REPORTS)/final/drc.rpt $(REPORTS)/route/route_summary.rpt \
-	  $(REPORTS)/final/unrouted.rpt $(REPORTS)/views/timing_ signoff/pending
+	  $(REPORTS)/final/unrouted.rpt $(REPORTS)/views/timing_ tb/pending
 	sh tests/check_route/run.sh

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds the routed layout to zero router violations, no unrouted net and non-negative slack, unless signoff/pending
+"""Holds the routed layout to zero router violations, no unrouted net and non-negative slack, unless tb/pending
 lists the miss.
 
 Reads the final stage's DRC report and count of nets without wires, the route stage's summary, and the timing of the
