@@ -31,7 +31,7 @@ SIGNOFF_CORNER_typ := typ_1p20V_25C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
 
 .PHONY: late-kit count-banned check-tm2 check-em check-clock-slew check-clock-tree check-scan check-xprop
-.PHONY: check-late-kit-timing check-views check-eco-views checks growth path-classes density-report
+.PHONY: check-late-kit-timing check-views check-eco-views checks growth area-table path-classes density-report
 .PHONY: checks-test test-scan test-xprop
 
 checks: check-tm2 check-em check-clock-slew check-clock-tree check-scan check-xprop check-late-kit-timing
@@ -153,7 +153,7 @@ check-eco-views: eco-views
 
 # Tests of the checks on inputs with known faults
 CHECK_TESTS := late_kit tm2 em clock_slew late_kit_timing clock_tree cut_resistance supply_sources growth integration_tables views eco_changes \
-  metal_density timer_table
+  metal_density timer_table area_table
 
 # $(1) command that must fail, $(2) logs, $(3) expected message
 expect_failure = if { $(1); } > $(firstword $(2)) 2>&1; then echo "passed on a planted fault, see $(2)"; exit 1; fi; \
@@ -197,6 +197,17 @@ growth:
 	python3 scripts/cell_growth.py --lef $(CELL_LEF) --lef $(SRAM_LEF) $(if $(GROWTH_TIMING),--timing $(GROWTH_TIMING)) \
 	  $(GROWTH_STAGES) > $(CHECKS)/growth.rpt || { cat $(CHECKS)/growth.rpt; exit 1; }
 	cat $(CHECKS)/growth.rpt
+
+# Final area by unit and class
+# It reads a build's synthesized netlist, final DEF, synthesis unit report and growth report, and may read another
+# build (AREA_BUILD) while its report goes to this one.
+AREA_BUILD ?= $(BUILD)
+
+area-table:
+	mkdir -p $(CHECKS)
+	python3 scripts/area_table.py --lef $(CELL_LEF) --lef $(SRAM_LEF) $(AREA_BUILD) > $(CHECKS)/area_table.rpt \
+	  || { cat $(CHECKS)/area_table.rpt; exit 1; }
+	cat $(CHECKS)/area_table.rpt
 
 # Worst setup and hold endpoints of the sign-off run by class, the worst paths timed again for cell and wire delay
 PATH_DETAIL ?= 10
