@@ -73,11 +73,11 @@ define netlist_equivalence
 endef
 
 # Simulation: $(1) top, $(2) sources, $(3) plusargs, $(4) log, $(5) more options; passes on exit 0 and a last line
-# of BENCH PASS. A netlist simulation adds $(NETLIST_SIM) for the kit's cell models without timing.
+# of BENCH PASS. Its exit code has a name of its own, because recipes that run several keep theirs in status. A netlist simulation adds $(NETLIST_SIM) for the kit's cell models without timing.
 NETLIST_SIM := -nospecify
 simulate = mkdir -p $(dir $(4)) && { $(SIM_TOOL) sim $(addprefix -v ,$(SIM_MODEL_FILES)) $(2) --top $(1) --seed 1 \
-  --timescale 1ns/1ps $(5) $(3) > $(4) 2>&1; status=$$?; echo "$(4):"; tail -n 2 $(4); \
-  [ $$status -eq 0 ] && tail -n 1 $(4) | grep -q "BENCH PASS"; }
+  --timescale 1ns/1ps $(5) $(3) > $(4) 2>&1; simulation_status=$$?; echo "$(4):"; tail -n 2 $(4); \
+  [ $$simulation_status -eq 0 ] && tail -n 1 $(4) | grep -q "BENCH PASS"; }
 
 # Every tool above must be installed
 .PHONY: tool-check
