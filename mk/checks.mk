@@ -152,7 +152,7 @@ check-eco-views: eco-views
 	$(call check_views,$(ECO_VIEWS),$(ECO_REPORTS)/views,$(LATE_TECH_LEF))
 
 # Tests of the checks on inputs with known faults
-CHECK_TESTS := late_kit tm2 em clock_slew late_kit_timing clock_tree cut_resistance supply_sources growth integration_tables views eco_changes \
+CHECK_TESTS := bench_status late_kit tm2 em clock_slew late_kit_timing clock_tree cut_resistance supply_sources growth integration_tables views eco_changes \
   metal_density timer_table area_table
 
 # $(1) command that must fail, $(2) logs, $(3) expected message
