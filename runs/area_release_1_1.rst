@@ -119,6 +119,58 @@ Buffers from timing repair are the largest layout addition in area (17,757 cells
 tree buffers (3,195 cells, 0.084 mm2), which are large cells. Synthesis left 6,305 buffers, of which the repair
 removed 3,989.
 
+Budget
+------
+
+The specification's size is about 2.6 mm2 as placed with the twelve SRAMs (0.594 mm2), so the aim is 2.0 mm2 of
+standard cells after routing, 27 % below release 1.1. The budget splits that aim by unit and by class. The column
+"plan" is a trial layout of the nine RTL changes of the area recovery plan (``doc/area_recovery.rst``) together
+with the route stage without its wire length limit, on release 1.1's outline: synthesis 1.929 mm2, final 2.328 mm2,
+routed setup +0.204 ns and hold +0.112 ns by the router's extraction (``make final`` and ``make area-table`` of a
+scratch copy, before the review of the plan). The last column names what the rest of the way to the aim would take.
+
+By unit, mm2 after routing:
+
+=================== ======= ======= ======= ===========================================================
+unit                1.1     plan    aim     to reach the aim
+=================== ======= ======= ======= ===========================================================
+12 lanes            1.425   1.206   1.040   lane operand registers and repair buffers (0.058), a
+                                            smaller clock tree; no measure found for the rest
+12 profile stages   0.373   0.345   0.310   repair buffers (0.015), tie cells on SRAM pins (0.010)
+RLS engine          0.640   0.552   0.440   two MAC units in place of three (about 0.11), if the
+                                            schedule closes in 32 cycles
+gain distribution   0.053   0.028   0.028
+input stage         0.067   0.060   0.055   port buffers
+output stage        0.063   0.035   0.032   hold cells at the ports (477)
+bus pipe            0.055   0.046   0.045   hold cells at the ports (218)
+rest                0.058   0.055   0.050   buffers on scan_en and the resets
+total               2.734   2.328   2.000
+=================== ======= ======= ======= ===========================================================
+
+By class, mm2 after routing:
+
+====================================== ======= ======= ======= ==================================================
+class                                  1.1     plan    aim     to reach the aim
+====================================== ======= ======= ======= ==================================================
+registers at synthesis size            0.902   0.719   0.640   1,600 more flops, found in no unit yet
+scan swap and lockup latches           0.269   0.216   0.195   follows the registers
+multipliers, operands, adders [1]      0.800   0.530   0.450   two RLS MAC units in place of three
+other logic                            0.439   0.628   0.552   the hold multiplexers in front of registers [2]
+buffers: synthesis and timing repair   0.138   0.117   0.060   a synthesis that meets the clock on its own
+buffers: ports, wire length, fanout    0.084   0.030   0.030
+hold cells and tie cells               0.016   0.015   0.008   hold margin at the ports, tie sharing
+clock tree and gates                   0.086   0.074   0.065   smaller leaf buffers
+total                                  2.734   2.328   2.000
+====================================== ======= ======= ======= ==================================================
+
+[1] The cone rule moves logic between classes when registers change: with the lane multiplier in one stage its
+products are read by the product registers, which count as adders, so the plan's datapath and other logic are not
+comparable one by one with release 1.1's. [2] 11,950 ``sg13g2_a22oi_1`` remain outside the datapath cones in the
+plan, most of them two-way selectors that hold a register's value.
+
+The plan reaches 2.33 mm2, 15 % below release 1.1 and 0.33 mm2 above the aim. No change found so far closes the
+rest without a cut in function, numerics or margin.
+
 Not checked
 -----------
 
