@@ -1,4 +1,4 @@
-// East-edge output registers with one transport stage ahead of them
+// East-edge output registers, with the valid flags delayed by one transport stage
 
 module output_stage (
   input  logic         clk,
@@ -10,7 +10,6 @@ module output_stage (
 );
 
   logic [11:0]  transport_valid_q;
-  logic [383:0] transport_data_q;
   logic [11:0]  port_valid_q;
   logic [383:0] port_data_q;
 
@@ -25,11 +24,10 @@ module output_stage (
     end
   end
 
-  // Data words are registered without enables: the lanes hold each word for the whole slot, and a word is only
-  // defined while its valid flag is set.
+  // Data words are registered without enables and without a transport stage: the lanes hold each word from its
+  // valid cycle until the next sample's estimate, at least 14 cycles, so the word is still there one cycle later.
   always_ff @(posedge clk) begin
-    transport_data_q <= lane_data;
-    port_data_q <= transport_data_q;
+    port_data_q <= lane_data;
   end
 
   assign out_valid = port_valid_q;
