@@ -50,8 +50,6 @@ module canceller_lane #(
   logic [15:0]        scaled_error_q [CHANNELS][2];
   logic [15:0]        update_error_q [CHANNELS][2];
   logic [15:0]        error_q [CHANNELS][2];
-  logic [31:0]        corrected_q [CHANNELS];
-  logic [31:0]        data_q [CHANNELS];
   logic [CHANNELS-1:0] present_q;
   logic               enable_q;
   logic               bypass_q;
@@ -72,12 +70,15 @@ module canceller_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sample_valid) begin
-      for (int channel = 0; channel < CHANNELS; channel++) begin
-        corrected_q[channel] <= corrected[32*channel +: 32];
-        data_q[channel] <= sample_data[32*channel +: 32];
-      end
+  // The profile stage holds c and d of the sample until the next accepted one, at least 16 cycles, which covers
+  // the error steps and the output, so the lane reads them there instead of keeping copies.
+  logic [31:0] corrected_q [CHANNELS];
+  logic [31:0] data_q [CHANNELS];
+
+  always_comb begin
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      corrected_q[channel] = corrected[32*channel +: 32];
+      data_q[channel] = sample_data[32*channel +: 32];
     end
   end
 

@@ -315,7 +315,7 @@ module rasbora_loc #(
       profile_stage u_profile_stage (
         .clk(clk_profile[lane]),
         .rst_n(core_rst_n),
-        .rx_valid(port_rx_valid[CHANNEL]),
+        .rx_valid(port_rx_valid[CHANNEL] & sample_accept),
         .rx_data(port_rx_data[32*CHANNEL +: 32]),
         .bin0_select(bin0_select),
         .sample_valid(sample_valid),
