@@ -34,7 +34,6 @@ module profile_stage (
   logic [31:0]        profile;
   logic signed [16:0] difference_q [2];
   logic [31:0]        data_q;
-  logic [31:0]        profile_q;
 
   assign profile = bin0_select ? bin0_q : read_q;
 
@@ -45,7 +44,6 @@ module profile_stage (
                             - $signed({profile[16*part+15], profile[16*part +: 16]});
       end
       data_q <= rx_data;
-      profile_q <= profile;
     end
   end
 
@@ -65,14 +63,17 @@ module profile_stage (
 
   // Leaky average, rounded to nearest. p + rnd(d - p, s) is formed as (2p + ((d - p) >>> (s - 1)) + 1) >>> 1,
   // which needs one adder after the shifter instead of two.
+  // The bin is not kept: p = d - (d - p) exactly, from the two registers that the subtraction already needs.
   logic [31:0]        updated;
+  logic signed [16:0] bin [2];
   logic signed [16:0] scaled [2];
   logic signed [17:0] total [2];
 
   always_comb begin
     for (int part = 0; part < 2; part++) begin
+      bin[part] = $signed({data_q[16*part+15], data_q[16*part +: 16]}) - difference_q[part];
       scaled[part] = difference_q[part] >>> (sample_shift - 4'd1);
-      total[part] = $signed({profile_q[16*part+15], profile_q[16*part +: 16], 1'b1}) + 18'(scaled[part]);
+      total[part] = $signed({bin[part][15:0], 1'b1}) + 18'(scaled[part]);
       updated[16*part +: 16] = total[part][16:1];
     end
   end
