@@ -45,22 +45,19 @@ module gain_distribution #(
 
   assign sample_even = !sample_index[0];
 
-  // gain banks
-  logic         bank_tag_q;
-  logic [143:0] bank_q [2];
+  // Gain of update n, taken from the engine's output register when update n+2 starts. The engine delivers a gain
+  // 24 cycles after its start and updates start at least 32 cycles apart, so the register then still holds the
+  // gain of update n, and the next copy comes only after the last read of it in slot n+3.
+  logic [143:0] held_gain_q;
+  logic         unused_gain_valid;
+
+  assign unused_gain_valid = gain_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bank_tag_q <= 1'b0;
-      bank_q[0] <= '0;
-      bank_q[1] <= '0;
-    end else begin
-      if (gain_valid) begin
-        bank_q[bank_tag_q] <= gain;
-      end
-      if (sample_valid && sample_even) begin
-        bank_tag_q <= sample_index[1];
-      end
+      held_gain_q <= '0;
+    end else if (sample_valid && sample_even) begin
+      held_gain_q <= gain;
     end
   end
 
@@ -94,10 +91,7 @@ module gain_distribution #(
   logic        part;
   logic [31:0] tap;
   logic [35:0] coef;
-  logic        bank;
   int          offset;
-
-  assign bank = !sample_index[1];
 
   always_comb begin
     kind = OP_NONE;
@@ -129,14 +123,14 @@ module gain_distribution #(
         kind = OP_DELTA;
         channel = offset >= 6;
         index = 2'((offset % 6) / 2 + 1);
-        coef = bank_q[bank][36 * ((offset % 6) / 2 + 1) +: 36];
+        coef = held_gain_q[36 * ((offset % 6) / 2 + 1) +: 36];
       end
     end else begin
       offset = int'(step) - NEWEST_STEPS;
       if (offset < 2 * CHANNELS_PER_LANE) begin
         kind = OP_DELTA;
         channel = offset >= 2;
-        coef = bank_q[bank][35:0];
+        coef = held_gain_q[35:0];
       end else if (offset < 8 * CHANNELS_PER_LANE) begin
         offset = offset - 2 * CHANNELS_PER_LANE;
         kind = OP_OLDER;
