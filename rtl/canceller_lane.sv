@@ -146,25 +146,21 @@ module canceller_lane #(
   );
 
   // operation pipeline, emptied by a weight clear so that no change from before it lands
-  operation_t stage_b_q;
   operation_t stage_c_q;
   operation_t stage_d_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_a_q <= '0;
-      stage_b_q <= '0;
       stage_c_q <= '0;
       stage_d_q <= '0;
     end else if (flush) begin
       stage_a_q <= '0;
-      stage_b_q <= '0;
       stage_c_q <= '0;
       stage_d_q <= '0;
     end else begin
       stage_a_q <= operation;
-      stage_b_q <= stage_a_q;
-      stage_c_q <= stage_b_q;
+      stage_c_q <= stage_a_q;
       stage_d_q <= stage_c_q;
     end
   end
@@ -305,6 +301,7 @@ module canceller_lane #(
 
   // outputs, both channels of a lane together
   logic [CHANNELS-1:0] out_valid_q;
+  logic [CHANNELS-1:0] out_valid_late_q;
   logic                saturation_q;
   logic                output_step;
 
@@ -313,8 +310,10 @@ module canceller_lane #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid_q <= '0;
+      out_valid_late_q <= '0;
       saturation_q <= 1'b0;
     end else begin
+      out_valid_late_q <= out_valid_q;
       out_valid_q <= output_step ? present_q & {CHANNELS{enable_q}} : '0;
       saturation_q <= stage_d_q.kind == OP_NEWEST && present_q[final_channel] && enable_q && error_saturated;
     end
@@ -326,7 +325,9 @@ module canceller_lane #(
     end
   end
 
-  assign out_valid = out_valid_q;
+  // The products take a single register stage, so the valid flags wait a cycle to keep the port latency at
+  // 11 cycles.
+  assign out_valid = out_valid_late_q;
   assign saturation = saturation_q;
 
 endmodule
