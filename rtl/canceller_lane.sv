@@ -22,8 +22,7 @@ module canceller_lane #(
   input  logic [1:0]             op_index,
   input  logic                   op_channel,
   input  logic                   op_part,
-  input  logic [31:0]            op_tap,
-  input  logic [35:0]            op_coef,
+  input  logic [35:0]            op_operand,
   output logic [CHANNELS-1:0]    out_valid,
   output logic [32*CHANNELS-1:0] out_data,
   output logic                   saturation
@@ -96,11 +95,11 @@ module canceller_lane #(
   always_comb begin
     p_real = weight_q[operand_channel][operation.index][0];
     p_imag = weight_q[operand_channel][operation.index][1];
-    q_real = op_tap[15:0];
-    q_imag = op_tap[31:16];
+    q_real = op_operand[15:0];
+    q_imag = op_operand[31:16];
     if (operation.kind == OP_DELTA || operation.kind == OP_RATE) begin
-      p_real = 24'(signed'(op_coef[17:0]));
-      p_imag = 24'(signed'(op_coef[35:18]));
+      p_real = 24'(signed'(op_operand[17:0]));
+      p_imag = 24'(signed'(op_operand[35:18]));
     end
     if (operation.kind == OP_DELTA) begin
       q_real = update_error_q[operand_channel][0];

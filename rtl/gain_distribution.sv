@@ -21,14 +21,12 @@ module gain_distribution #(
   output logic [1:0]   north_op_index,
   output logic         north_op_channel,
   output logic         north_op_part,
-  output logic [31:0]  north_tap,
-  output logic [35:0]  north_coef,
+  output logic [35:0]  north_operand,
   output logic [2:0]   south_op_kind,
   output logic [1:0]   south_op_index,
   output logic         south_op_channel,
   output logic         south_op_part,
-  output logic [31:0]  south_tap,
-  output logic [35:0]  south_coef
+  output logic [35:0]  south_operand
 );
 
   localparam int CHANNELS_PER_LANE = 12 / LANES;
@@ -141,13 +139,17 @@ module gain_distribution #(
     end
   end
 
+  // An operation takes either a tap or a coefficient, never both, so one operand field carries them.
+  logic [35:0] operand;
+
+  assign operand = (kind == OP_DELTA || kind == OP_RATE) ? coef : {4'd0, tap};
+
   // first stage
   logic [2:0]  kind_q;
   logic [1:0]  index_q;
   logic        channel_q;
   logic        part_q;
-  logic [31:0] tap_q;
-  logic [35:0] coef_q;
+  logic [35:0] operand_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -155,16 +157,14 @@ module gain_distribution #(
       index_q <= 2'd0;
       channel_q <= 1'b0;
       part_q <= 1'b0;
-      tap_q <= '0;
-      coef_q <= '0;
+      operand_q <= '0;
     end else begin
       kind_q <= kind;
       index_q <= index;
       channel_q <= channel;
       part_q <= part;
       if (kind != OP_NONE) begin
-        tap_q <= tap;
-        coef_q <= coef;
+        operand_q <= operand;
       end
     end
   end
@@ -174,14 +174,12 @@ module gain_distribution #(
   logic [1:0]  north_index_q;
   logic        north_channel_q;
   logic        north_part_q;
-  logic [31:0] north_tap_q;
-  logic [35:0] north_coef_q;
+  logic [35:0] north_operand_q;
   logic [2:0]  south_kind_q;
   logic [1:0]  south_index_q;
   logic        south_channel_q;
   logic        south_part_q;
-  logic [31:0] south_tap_q;
-  logic [35:0] south_coef_q;
+  logic [35:0] south_operand_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -189,14 +187,12 @@ module gain_distribution #(
       north_index_q <= 2'd0;
       north_channel_q <= 1'b0;
       north_part_q <= 1'b0;
-      north_tap_q <= '0;
-      north_coef_q <= '0;
+      north_operand_q <= '0;
       south_kind_q <= OP_NONE;
       south_index_q <= 2'd0;
       south_channel_q <= 1'b0;
       south_part_q <= 1'b0;
-      south_tap_q <= '0;
-      south_coef_q <= '0;
+      south_operand_q <= '0;
     end else begin
       north_kind_q <= kind_q;
       north_index_q <= index_q;
@@ -207,10 +203,8 @@ module gain_distribution #(
       south_channel_q <= channel_q;
       south_part_q <= part_q;
       if (kind_q != OP_NONE) begin
-        north_tap_q <= tap_q;
-        north_coef_q <= coef_q;
-        south_tap_q <= tap_q;
-        south_coef_q <= coef_q;
+        north_operand_q <= operand_q;
+        south_operand_q <= operand_q;
       end
     end
   end
@@ -219,13 +213,11 @@ module gain_distribution #(
   assign north_op_index = north_index_q;
   assign north_op_channel = north_channel_q;
   assign north_op_part = north_part_q;
-  assign north_tap = north_tap_q;
-  assign north_coef = north_coef_q;
+  assign north_operand = north_operand_q;
   assign south_op_kind = south_kind_q;
   assign south_op_index = south_index_q;
   assign south_op_channel = south_channel_q;
   assign south_op_part = south_part_q;
-  assign south_tap = south_tap_q;
-  assign south_coef = south_coef_q;
+  assign south_operand = south_operand_q;
 
 endmodule

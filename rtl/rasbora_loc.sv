@@ -252,14 +252,12 @@ module rasbora_loc #(
   logic [1:0]  north_op_index;
   logic        north_op_channel;
   logic        north_op_part;
-  logic [31:0] north_tap;
-  logic [35:0] north_coef;
+  logic [35:0] north_operand;
   logic [2:0]  south_op_kind;
   logic [1:0]  south_op_index;
   logic        south_op_channel;
   logic        south_op_part;
-  logic [31:0] south_tap;
-  logic [35:0] south_coef;
+  logic [35:0] south_operand;
 
   gain_distribution #(.LANES(LANES)) u_gain_distribution (
     .clk(clk_distribution),
@@ -276,14 +274,12 @@ module rasbora_loc #(
     .north_op_index(north_op_index),
     .north_op_channel(north_op_channel),
     .north_op_part(north_op_part),
-    .north_tap(north_tap),
-    .north_coef(north_coef),
+    .north_operand(north_operand),
     .south_op_kind(south_op_kind),
     .south_op_index(south_op_index),
     .south_op_channel(south_op_channel),
     .south_op_part(south_op_part),
-    .south_tap(south_tap),
-    .south_coef(south_coef)
+    .south_operand(south_operand)
   );
 
   // lanes: a gate for the profile stages and one for the canceller, both on the lane enable
@@ -349,8 +345,7 @@ module rasbora_loc #(
       .op_index(NORTH ? north_op_index : south_op_index),
       .op_channel(NORTH ? north_op_channel : south_op_channel),
       .op_part(NORTH ? north_op_part : south_op_part),
-      .op_tap(NORTH ? north_tap : south_tap),
-      .op_coef(NORTH ? north_coef : south_coef),
+      .op_operand(NORTH ? north_operand : south_operand),
       .out_valid(lane_valid[FIRST +: CHANNELS_PER_LANE]),
       .out_data(lane_data[32*FIRST +: 32*CHANNELS_PER_LANE]),
       .saturation(lane_saturation[lane])
