@@ -58,20 +58,20 @@ module rls_engine (
     end
   end
 
-  // captured taps and lambda
+  // Taps and lambda are read where they are held. Both change only at an accepted sample, at least 16 cycles after
+  // the start of an update, and the update reads the taps up to cycle 11 and lambda up to cycle 13.
   logic signed [15:0] x_re [4];
   logic signed [15:0] x_im [4];
   logic [15:0]        lambda_held;
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      for (int i = 0; i < 4; i++) begin
-        x_re[i] <= taps[32*i +: 16];
-        x_im[i] <= taps[32*i+16 +: 16];
-      end
-      lambda_held <= lambda;
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      x_re[i] = taps[32*i +: 16];
+      x_im[i] = taps[32*i+16 +: 16];
     end
   end
+
+  assign lambda_held = lambda;
 
   // saturation
   function automatic logic signed [23:0] clamp24(input logic signed [47:0] value);
