@@ -4,7 +4,9 @@ Design review
 This review is an independent reading of the plan against the requirements, made before design work started to
 find faults in the plan. Each finding below came with a failing case. A second set of cases (rows S1 to S5) came
 from a later reading of the plan and the requirements, a third (rows F1 to F5) from a review of the routed layout
-at RTL freeze, and a fourth (rows E1 to E5) from a review of release 1.0. The last column names the testbench run
+at RTL freeze, a fourth (rows E1 to E5) from a review of release 1.0, and a fifth (rows R1 to R11) from a review
+of the area recovery plan of release 2.0 (``doc/area_recovery.rst``) against the requirements and the
+specification, before its RTL was written. The last column names the testbench run
 (``+test=NAME``) or flow run that covers the finding. Where that run does not pass yet, the pending lists say so.
 
 ==== ======== ============================================= ================================================= ==========================
@@ -113,4 +115,40 @@ E4   low      The ECO's rows of the sign-off record mixed   One whole recording 
               two builds of the ECO.                        1.1 hands over wrote them.
 E5   low      The first paragraph credited the review to    The paragraph says what was done.                 this document
               engineers who do not exist.
+R1   medium   The plan turns three register hops into one   Each path stays single-cycle and is timed as      Sign-off timing of the
+              cycle: in bypass the profile stage's d        such, with no exception. Sign-off's timing of a   trial layout (area
+              register drives the east port register        trial layout was read for each: bypass to the     record, section
+              through the lane's output select, 1.94 to     port +1.38 ns, profile difference to the lane's   Budget); the release
+              2.56 mm on the new outline, where the         error register +0.58 ns at slow. The lane keeps   2.0 sign-off runs
+              specification gives one period for about     its copy of d if the new outline loses that.
+              1.5 mm of buffered wire.
+R2   medium   The one-stage lane multiplier meets only      The change stays only with 0.4 ns of setup on     The same trial timing
+              5.8 ns in synthesis, but stages rich in       the lane multiplier paths in sign-off's timing:   (+0.469 ns), the late
+              Booth selectors need about 0.4 ns for the     the trial layout gave +0.469 ns. Otherwise the    kit ECO of release 2.0
+              late kit's replacements.                      partial-product registers stay.
+R3   medium   The area figures of the plan come from a      The reset nets are ideal in synthesis, and the    Synthesis of release
+              synthesis that relaxed the clock to about     outline is taken from the netlist of the          2.0, ``make growth``
+              10.3 ns because of the reset path.            committed RTL with that change.
+R4   medium   431 west pins at the 4.0 um pitch need 1720   The flow spreads each edge's pins over it; the    ``make check-floorplan``
+              um, more than the new core height of 1659     pitch becomes about 3.85 um and the pin table
+              um.                                           gives the rule, not the pitch.
+R5   medium   The plan shrinks the frozen outline but       Release 2.0 fixes its own outline and die goals   Release 2.0 record
+              redoes neither the freeze nor the late kit    at its RTL freeze, and the late kit ECO runs
+              ECO.                                          again on the new frozen database.
+R6   medium   A gain port driven by the internal gain       That change was dropped. The port keeps its       ``tests/rls``
+              shows a mixed vector without ``gain_valid``   register and its release 1.1 behaviour.
+              after a restart in cycle 22 or 23.
+R7   low      The register that lambda would be read from   The specification names ``sample_lambda_q``,      ``+test=rls_lambda``
+              is not in the specification.                  which loads only at an accepted sample.           and the bench
+R8   low      The flop saving of the three-multiplier       The plan gives the breakdown (+47 operand bits,   this plan
+              change does not follow, and the products are  -65 partial-product bits per MAC) and says that
+              not the same integers.                        only re and im are unchanged.
+R9   low      The rows of the area table do not sum to its  Each row is a synthesis of one change alone; the  this plan
+              total, 2.0 mm2 is the requirements' figure,   plan says so, cites the requirements and states
+              and 2.9 mm2 as placed stays above 2.6.        the result as placed.
+R10  low      Sections of the specification that change     The plan lists them, and the specification        the specification
+              are not named (scan chains, pipeline, gain    takes the new figures with release 2.0.
+              banks, floorplan, feed points, sinks).
+R11  low      The SRAM column bands shrink by 9.7 % with    The plan compares a trial layout's profile stage  ``make check-floorplan``
+              no profile stage area against them.           (29k um2) with the 44.5k um2 half-band.           and placement of 2.0
 ==== ======== ============================================= ================================================= ==========================

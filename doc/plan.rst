@@ -46,7 +46,8 @@ Unit                        Instances Job
 ``profile_ram``             12        Wrapper of the SRAM
 ``reference_taps``          1         Four-tap complex delay line of the reference
 ``rls_engine``              1         Inverse correlation update and gain vector, once per two samples
-``gain_distribution``       1         Two register stages that carry the gain vector and the taps to the
+``gain_distribution``       1         One copy of the gain vector per update, and two register stages that
+                                      carry it and the taps to the
                                       lanes, north and south
 ``canceller_lane``          ``LANES`` Estimate, subtraction, saturation and weight update
 ``output_stage``            1         East port registers
@@ -132,7 +133,7 @@ Word widths
 =============================== ======== ======== ==============================================================
 Quantity                        Bits     Scale    Rule
 =============================== ======== ======== ==============================================================
-taps x                          16       2^-15    input, captured at ``update_start``
+taps x                          16       2^-15    input, held from ``update_start`` for 14 cycles
 P entries                       24       2^-16    diagonal real, upper triangle complex
 pi = P x                        24       2^-16    ``sat24(rnd(sum, 15))`` of the exact sum of products
 s = x^H pi                      exact    2^-31    real part of the sum of ``conj(x_i) pi_i``
@@ -190,7 +191,10 @@ Interface behaviour
 The cycle of ``update_start`` is cycle 0. ``gain`` changes only at the end of cycle 23, and ``gain_valid`` is high
 in cycle 24, so ``update_cycles`` reads 24. P is final at the end of cycle 30 and ``bound_event`` is high in cycle
 31. A new ``update_start`` can follow 32 cycles after the last one, and one that comes while an update runs is
-ignored.
+ignored. The engine keeps no copy of its inputs: the taps and lambda must hold from ``update_start`` for 14 cycles
+(the taps are read up to cycle 11 and lambda at cycles 0 and 13). Lambda comes from the input stage's register of
+the sample's forgetting factor (``sample_lambda_q``), which loads only at an accepted sample, and the taps from the
+delay line, which shifts only then, so both hold for at least 16 cycles (32 at 6 lanes).
 
 ``restart`` loads delta I into P at the end of its cycle and stops a running update. If it comes before cycle 24
 the update delivers no gain, and from cycle 24 on its gain has already been delivered but the rest of the update
@@ -200,14 +204,16 @@ update starts from delta I. The core reset also loads delta I.
 Schedule
 ~~~~~~~~
 
-Each unit forms one complex product per cycle, as four real products of a 24-bit A operand and a 20-bit B operand,
+Each unit forms one complex product per cycle, as three real products of full-width operand sums (k1 = br (ar +
+ai), k2 = ar (bi - br) and k3 = ai (br + bi), with re = k1 - k3 and im = k1 + k2, or ar - ai in k1 and re = k1 + k3
+for conj(a) b) from a 24-bit A operand and a 20-bit B operand,
 and either starts a new sum with a rounding constant or adds to its accumulator. The operand selects are registered
 one cycle ahead of the operand registers. A product started in cycle c is in the accumulator in cycle c + 2.
 
 ===== ================================ ================================ ================================ =============================
 Cycle Unit 0                           Unit 1                           Unit 2                           Other
 ===== ================================ ================================ ================================ =============================
-0                                                                                                        capture taps and lambda
+0                                                                                                        taps and lambda held
 1                                                                                                        1/lambda starts, check P
 2     P00 x0                           conj(P01) x0                     conj(P02) x0
 3     P01 x1                           P11 x1                           conj(P12) x1
@@ -374,17 +380,17 @@ cycle  channel path                                      reference path
 ====== ================================================= ============================================
 t      ``rx_valid``, ``rx_data`` at the ports            ``ref_valid``, ``ref_data`` at the ports
 t+1    port registers, bin selected and subtracted       port register, acceptance decided
-t+2    profile stage registers (d - p, d, p)             taps hold x(n), distribution stage 1, RLS
-                                                         update starts for even n
-t+3    lane sample registers (c, d)                      distribution stage 2, I part of the newest
+t+2    profile stage registers (d - p, d), loaded only   taps hold x(n), distribution stage 1, RLS
+       for an accepted sample and held until the next    update starts for even n
+t+3    the lane reads c and d from the profile stage     distribution stage 2, I part of the newest
                                                          product started (slot cycle 0)
 t+4    lane operand registers (I), Q part started
-t+5    partial products (I)
-t+6    products (I)
-t+7    estimate of I with the older-tap sum, rounded
-t+8    error of I, saturated, estimate of Q
-t+9    error of Q, lane output valid
-t+10   output transport register
+t+5    products (I)
+t+6    estimate of I with the older-tap sum, rounded
+t+7    error of I, saturated, estimate of Q
+t+8    error of Q
+t+9    lane output valid
+t+10   output transport valid, port data registers load
 t+11   output port register, ``out_valid`` at the port
 ====== ================================================= ============================================
 
@@ -398,9 +404,10 @@ Lane schedule
 ~~~~~~~~~~~~~
 
 The gain distribution holds the only sequencer. It starts at every accepted sample and sends one operation per cycle
-with its tap or coefficient to all lanes, so each lane runs the same slot. A lane has two real multipliers in two
-register stages. A product started in slot cycle s has its sum in cycle s+4, and a weight that it changes is written
-at the end of that cycle.
+with its tap or coefficient in one 36-bit operand field to all lanes, so each lane runs the same slot. A lane has
+two real multipliers, each one register stage deep. A product started in slot cycle s has its sum in cycle s+3, and
+a weight that it changes is written at the end of that cycle. The lane's valid flag waits one register more, so that
+the port latency is 11 cycles.
 
 ====== ================================== =====================================
 slot   even sample n                      odd sample n
@@ -420,12 +427,15 @@ in odd slots changes of w0 in 4 to 7 and older taps in 8 to 19.
 The older-tap sum of sample n+1 is the exact sum of conj(w_i) x_i for taps 1 to 3 plus the rounding constant 2^19,
 formed in slot n. Only w0 r(n+1) is added when sample n+1 arrives. The change from update n must reach sample n+4
 and no earlier sample. Its weights 1 to 3 change in slot n+2, after that slot has formed the older-tap sum of n+3,
-and they are written by cycle 4 of slot n+3, before the older-tap sum of n+4 reads them from cycle 4 on. Weight 0
-changes in slot n+3 after the newest-tap product of n+3 has read it. The error scaled by mu (``me``) of update n is
+and they are written by cycle 2 of slot n+3, before the older-tap sum of n+4 reads them from cycle 4 on. Weight 0
+changes in slot n+3 (written at cycles 5 and 6) after the newest-tap product of n+3 has read it at cycles 0 and 1. The error scaled by mu (``me``) of update n is
 formed in slot n and copied at the start of slot n+2 into the register that both steps read.
 
-The gain of update n is read in slots n+2 and n+3. The gain distribution therefore keeps two gain banks, selected by
-bit 1 of the sample index of the update, and the RLS engine must deliver a gain within 40 cycles of its start. A
+The gain of update n is read in slots n+2 and n+3. The gain distribution takes one copy of the engine's gain at
+every update start: at the start of update n+2 the engine still holds gain n, because it delivers a gain 24 cycles
+after its start and the next start comes at least 32 cycles later. The copy is read in slots n+2 and n+3, before the
+next copy at sample n+4. When a restart aborts an update, the copy may hold another gain than the update's, but the
+restart has cleared both ``me`` registers, so every change is zero. A
 weight clear at sample n0 zeroes the weights, the older-tap sum and both ``me`` registers of the lane and empties its
 pipeline, so no change from an update before n0 lands afterwards.
 
@@ -441,7 +451,8 @@ because the SRAM output keeps the last word read.
 cycle profile stage, sample at position p
 ===== ==========================================================================================
 t+1   bin p is taken from the bin 0 register when p = 0, else from the prefetched word, d - p
-t+2   d - p (17 bits), d and p registered, the new bin p + rnd(d - p, shift) is formed
+t+2   d - p (17 bits) and d registered, held for the lane until the next accepted sample; the new
+      bin is formed as p + rnd(d - p, shift) with p = d - (d - p)
 t+3   write request for bin p on calibration chirps, written at the end of t+3; the bin 0 register
       follows every write of bin 0
 t+4   read request for the next position, read at the end of t+4
