@@ -68,17 +68,6 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum
 
 floorplan: $(BUILD)/floorplan.odb
 
-# Placement and scan stitch
-PLACE_SCRIPTS := flow/place.tcl flow/report_place.tcl
-
-$(BUILD)/place.sum: $(BUILD)/floorplan.odb FORCE
-	@$(call stamp,$< $(PLACE_SCRIPTS) flow/scan_stitch.tcl flow/stage.tcl flow/config.tcl $(SDC_FUNC) tools/flow.mk,$(THREADS))
-
-$(BUILD)/place.odb: $(BUILD)/place.sum
-	$(call layout_stage,place,$(PLACE_SCRIPTS),$(BUILD)/floorplan.odb)
-
-place: $(BUILD)/place.odb
-
 # Extraction rules of the sign-off corners: capacitance times 1.12 (slow) and 0.88 (fast)
 RC_DIR := $(BUILD_ROOT)/rc
 KIT_RULES := $(call flow_setting,$$::rcx_rules)
@@ -92,20 +81,32 @@ $(RC_DIR)/rules.sum: FORCE
 $(RC_DIR)/max.rules: $(RC_DIR)/rules.sum
 	python3 scripts/rc_corners.py --rules $(KIT_RULES) --out $(RC_DIR)
 
+# Placement and scan stitch
+PLACE_SCRIPTS := flow/place.tcl flow/report_place.tcl
+
+$(BUILD)/place.sum: $(BUILD)/floorplan.odb $(RC_DIR)/max.rules FORCE
+	@$(call stamp,$< $(RC_DIR)/max.rules $(ESTIMATE_HOOK) scripts/cut_resistance.tcl $(PLACE_SCRIPTS) \
+	  flow/scan_stitch.tcl flow/stage.tcl flow/config.tcl $(SDC_FUNC) tools/flow.mk,$(THREADS))
+
+$(BUILD)/place.odb: $(BUILD)/place.sum
+	$(call layout_stage,place,$(PLACE_SCRIPTS),$(BUILD)/floorplan.odb)
+
+place: $(BUILD)/place.odb
+
 # Clock tree and routing
 CTS_SCRIPTS := flow/cts.tcl flow/report_clocks.tcl
 ROUTE_SCRIPTS := flow/route.tcl
 
 $(BUILD)/cts.sum: $(BUILD)/place.odb $(RC_DIR)/max.rules FORCE
-	@$(call stamp,$< $(RC_DIR)/max.rules $(ESTIMATE_HOOK) $(CTS_SCRIPTS) flow/stage.tcl flow/config.tcl $(SDC_FUNC) \
-	  tools/flow.mk,$(THREADS))
+	@$(call stamp,$< $(RC_DIR)/max.rules $(ESTIMATE_HOOK) scripts/cut_resistance.tcl $(CTS_SCRIPTS) flow/stage.tcl \
+	  flow/config.tcl $(SDC_FUNC) tools/flow.mk,$(THREADS))
 
 $(BUILD)/cts.odb: $(BUILD)/cts.sum
 	$(call layout_stage,cts,$(CTS_SCRIPTS),$(BUILD)/place.odb)
 
 $(BUILD)/route.sum: $(BUILD)/cts.odb $(RC_DIR)/max.rules FORCE
-	@$(call stamp,$< $(RC_DIR)/max.rules $(ESTIMATE_HOOK) $(ROUTE_SCRIPTS) flow/stage.tcl flow/config.tcl $(SDC_FUNC) \
-	  tools/flow.mk,$(THREADS))
+	@$(call stamp,$< $(RC_DIR)/max.rules $(ESTIMATE_HOOK) scripts/cut_resistance.tcl $(ROUTE_SCRIPTS) flow/stage.tcl \
+	  flow/config.tcl $(SDC_FUNC) tools/flow.mk,$(THREADS))
 
 $(BUILD)/route.odb: $(BUILD)/route.sum
 	$(call layout_stage,route,$(ROUTE_SCRIPTS),$(BUILD)/cts.odb)

@@ -23,11 +23,13 @@ if {$::env(STAGE) ni {floorplan place cts}} {
 read_sdc $::env(SDC_FILE)
 source $::platform_dir/setRC.tcl
 
-# Wire estimates from the clock tree on
-# The tree is balanced and the routed block repaired on estimates, so these take the slow sign-off corner's
-# extraction rules. With the platform's wire values the tree builder saw clock wires about 40 % slower than routed,
-# and its branches came apart after routing.
-if {$::env(STAGE) ni {floorplan place}} {
+# Wire values from placement on
+# Estimates take the slow sign-off corner's extraction rules and the LEF's via resistance, which is what the
+# extraction of the routed block reads. With the platform's wire values the tree builder saw clock wires about 40 %
+# slower than routed, and its branches came apart after routing.
+if {$::env(STAGE) ne "floorplan"} {
+    source scripts/cut_resistance.tcl
+    set_cut_resistance $::tech_lef
     source $::env(ESTIMATE_HOOK)
 }
 
