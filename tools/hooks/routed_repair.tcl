@@ -1,3 +1,7 @@
-# Routed repair with laypnr's own command: extract, repair setup and hold, reroute, undo rounds that lose
-repair_routed_timing -setup_margin $::routed_setup_margin -hold_margin $::routed_hold_margin \
-    -extract_args [list -ext_model_file $::routed_rules] -route_args [list -droute_end_iter 64]
+# Timing repair of the routed block, one round, with laypnr's own options
+# The timer holds sign-off's parasitics, read from SPEF. Cells stay where they are and the clock tree as it is,
+# and no buffer is taken out, so that the round can legalize and route exactly the cells and nets that changed.
+# Hold repair pads only the ends under the margin.
+
+repair_timing -hold -hold_margin $::routed_hold_margin -hold_missed_only -skip_cell_moves -skip_last_gasp
+repair_timing -setup -setup_margin $::routed_setup_margin -skip_cell_moves -skip_last_gasp -skip_buffer_removal
