@@ -115,27 +115,31 @@ cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 
 # Repair on the routed and extracted block
+# Both stages extract the routed block with sign-off's extractor, at the slow and the fast corner's rules.
 REPAIR_SCRIPTS := flow/repair.tcl
+EXTRACTION_FILES := $(RC_DIR)/max.rules $(RC_DIR)/min.rules flow/parasitics.tcl scripts/extract_spef.tcl \
+  scripts/cut_resistance.tcl
+EXTRACTION_SETTINGS = MAX_RC_RULES=$(RC_DIR)/max.rules MIN_RC_RULES=$(RC_DIR)/min.rules EXTRACTOR=$(EXTRACTOR)
 
 $(BUILD)/repair.sum: $(BUILD)/route.odb $(RC_DIR)/max.rules FORCE
-	@$(call stamp,$< $(RC_DIR)/max.rules $(ESTIMATE_HOOK) $(REPAIR_SCRIPTS) $(ROUTED_REPAIR_HOOK) flow/stage.tcl flow/config.tcl \
-	  $(SDC_FUNC) tools/flow.mk,$(THREADS))
+	@$(call stamp,$< $(EXTRACTION_FILES) $(ESTIMATE_HOOK) $(REPAIR_SCRIPTS) $(ROUTED_REPAIR_HOOK) flow/stage.tcl \
+	  flow/config.tcl $(SDC_FUNC) tools/flow.mk,$(THREADS))
 
 $(BUILD)/repair.odb: $(BUILD)/repair.sum
 	$(call layout_stage,repair,$(REPAIR_SCRIPTS),$(BUILD)/route.odb,\
-	  ROUTED_REPAIR_HOOK=$(ROUTED_REPAIR_HOOK) MAX_RC_RULES=$(RC_DIR)/max.rules)
+	  ROUTED_REPAIR_HOOK=$(ROUTED_REPAIR_HOOK) $(EXTRACTION_SETTINGS))
 
 repair: $(BUILD)/repair.odb
 
 # Final database and netlist
 FINAL_SCRIPTS := flow/final.tcl
 
-$(BUILD)/final.sum: $(BUILD)/repair.odb FORCE
-	@$(call stamp,$< $(RC_DIR)/max.rules $(ESTIMATE_HOOK) $(FINAL_SCRIPTS) flow/stage.tcl flow/config.tcl $(SDC_FUNC) \
+$(BUILD)/final.sum: $(BUILD)/repair.odb $(RC_DIR)/max.rules FORCE
+	@$(call stamp,$< $(EXTRACTION_FILES) $(ESTIMATE_HOOK) $(FINAL_SCRIPTS) flow/stage.tcl flow/config.tcl $(SDC_FUNC) \
 	  tools/flow.mk,$(THREADS))
 
 $(BUILD)/final.odb: $(BUILD)/final.sum
-	$(call layout_stage,final,$(FINAL_SCRIPTS),$(BUILD)/repair.odb)
+	$(call layout_stage,final,$(FINAL_SCRIPTS),$(BUILD)/repair.odb,$(EXTRACTION_SETTINGS))
 
 final: $(BUILD)/final.odb
 

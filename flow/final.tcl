@@ -27,5 +27,27 @@ foreach name $unrouted {
 close $report
 puts "final: [llength $unrouted] unrouted nets"
 
+# Timing on sign-off's extraction
+# The endpoint tables hold the twenty worst setup ends at slow and hold ends at fast of each path group, for the
+# comparison with sign-off's timer.
+source flow/parasitics.tcl
+extract_corners extracted
+set summary [open $reports/timing.rpt w]
+puts $summary [timing_line extracted]
+close $summary
+set table [open $reports/endpoints.tsv w]
+foreach {check delay corner} {setup max slow hold min fast} {
+    foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 20 -endpoint_path_count 1 \
+            -sort_by_slack] {
+        puts $table [join [list $check [get_full_name [get_property $path endpoint]] \
+            [format %.4f [get_property $path slack]]] "\t"]
+    }
+}
+close $table
+foreach {check delay corner} {setup max slow hold min fast} {
+    report_checks -path_delay $delay -corner $corner -group_path_count 5 -format full_clock_expanded \
+        > $reports/${check}_$corner.rpt
+}
+
 # Netlist without fill, for simulation and the hand-off
 write_verilog -remove_cells [concat $::fill_cells sg13g2_antennanp] $::env(OUTPUT).v
