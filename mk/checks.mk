@@ -210,3 +210,22 @@ path-classes:
 	  --liberty-slow "$(call CORNER_LIBS,slow)" --liberty-fast "$(call CORNER_LIBS,fast)" \
 	  > $(CHECKS)/path_classes.rpt || { cat $(CHECKS)/path_classes.rpt; exit 1; }
 	cat $(CHECKS)/path_classes.rpt
+
+# The flow's final timing against sign-off's at the ten worst setup and hold endpoints, within 10 ps
+# The flow's endpoints come from the final stage, which times the layout on sign-off's extraction. Sign-off's slack
+# comes from a run of its timing group alone on the same final layout (make signoff-timing).
+TIMING_SIGNOFF_OUT := build/signoff/timing_only
+TIMING_SIGNOFF = $(TIMING_SIGNOFF_OUT)/timing/func
+
+.PHONY: signoff-timing flow-timer-table
+
+signoff-timing: $(BUILD)/final.odb
+	signoff run signoff/$(DESIGN).toml --only timing --out $(TIMING_SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
+
+flow-timer-table:
+	mkdir -p $(CHECKS)
+	python3 scripts/timer_table.py --setup-session $(REPORTS)/final/endpoints.tsv \
+	  --hold-session $(REPORTS)/final/endpoints.tsv \
+	  --setup-signoff $(TIMING_SIGNOFF)/$(SIGNOFF_CORNER_slow)/sta.tsv \
+	  --hold-signoff $(TIMING_SIGNOFF)/$(SIGNOFF_CORNER_fast)/sta.tsv > $(CHECKS)/flow_timer_table.rpt; \
+	  status=$$?; cat $(CHECKS)/flow_timer_table.rpt; exit $$status
