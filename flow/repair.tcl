@@ -3,8 +3,8 @@
 # estimates that the earlier repairs saw, mostly on weak cells that drive long wires. The routed block is therefore
 # repaired in rounds on sign-off's own extraction. Each round repairs hold and setup with the cells in place, then
 # legalizes the changed cells with every other cell locked, routes again each net whose pins changed or that reaches
-# a changed cell, and extracts again. Rounds go on while a slack is under its margin, three at most. The repair
-# itself is the layout tool's own command, so it comes from a hook.
+# a changed cell, and extracts again. Rounds go on while a slack is under its margin and the last round changed
+# cells, three at most. The repair itself is the layout tool's own command, so it comes from a hook.
 
 if {![info exists ::env(ROUTED_REPAIR_HOOK)] || ![file isfile $::env(ROUTED_REPAIR_HOOK)]} {
     error "repair: no routed repair hook given (ROUTED_REPAIR_HOOK)"
@@ -92,6 +92,11 @@ for {set round 1} {$round <= 3 && ![margins_met]} {incr round} {
                 dict set touched [$net getName] 1
             }
         }
+    }
+    if {![llength $changed] && ![dict size $touched]} {
+        puts "repair: round $round changed nothing, the margins stay missed"
+        global_route -end_incremental
+        break
     }
 
     # Legal places for the changed cells alone
