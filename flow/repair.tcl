@@ -53,22 +53,10 @@ proc margins_met {} {
         && [sta::time_sta_ui [sta::worst_slack_cmd min]] >= $::routed_hold_margin}]
 }
 
-set summary [open $reports/repair_summary.rpt w]
-extract_corners routed
-puts $summary [timing_line routed]
-
-# Fill comes out while cells move and goes back once routing is done.
-if {![margins_met]} {
-    remove_fillers
-}
-set cells_before [masters]
-for {set round 1} {$round <= 3 && ![margins_met]} {incr round} {
-    set nets_before [connections]
-    set masters_before [masters]
-    global_route -start_incremental
-    source $::env(ROUTED_REPAIR_HOOK)
-
-    # Changed cells and touched nets
+# Legal places and routes for what changed since the snapshot
+# Returns the number of changed cells and of nets routed again, or nothing when no cell changed.
+proc settle_changes {label nets_before masters_before} {
+    set block [ord::get_db_block]
     set changed {}
     set changed_names [dict create]
     foreach inst [$block getInsts] {
@@ -94,12 +82,11 @@ for {set round 1} {$round <= 3 && ![margins_met]} {incr round} {
         }
     }
     if {![llength $changed] && ![dict size $touched]} {
-        puts "repair: round $round changed nothing, the margins stay missed"
         global_route -end_incremental
-        break
+        return {}
     }
 
-    # Legal places for the changed cells alone
+    # Every other cell is locked while the changed ones find room.
     set locked {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
@@ -114,8 +101,7 @@ for {set round 1} {$round <= 3 && ![margins_met]} {incr round} {
     global_connect
     check_placement
 
-    # Routes of the touched nets
-    # Their old wires no longer end on the right pins, so they go before the incremental global route.
+    # The old wires of the touched nets no longer end on the right pins, so they go before the incremental route.
     set destroyed 0
     foreach name [dict keys $touched] {
         set net [$block findNet $name]
@@ -124,12 +110,108 @@ for {set round 1} {$round <= 3 && ![margins_met]} {incr round} {
             incr destroyed
         }
     }
-    puts "repair: round $round changed [llength $changed] cells, wires of $destroyed of [dict size $touched]\
-        touched nets destroyed"
-    global_route -end_incremental -congestion_report_file $reports/congestion_$round.rpt
-    detailed_route -output_drc $reports/drc_$round.rpt -droute_end_iter 64 -verbose 1
+    puts "repair: $label changed [llength $changed] cells, wires of $destroyed of [dict size $touched] touched nets\
+        destroyed"
+    global_route -end_incremental -congestion_report_file $::reports/congestion_$label.rpt
+    detailed_route -output_drc $::reports/drc_$label.rpt -droute_end_iter 64 -verbose 1
+    return [list [llength $changed] $destroyed]
+}
+
+# Port buffers
+# Sign-off wants a buffer between every switching port and the logic, antenna diodes aside. Where placement's repair
+# had already buffered a port, the clock tree stage adds no port buffer, and the repair on the global routes can
+# then take that buffer out again (scan_in[2], once the estimates took the LEF's via resistance). Such a port gets a
+# buffer here, placed at its first load and legalized with the other changes. Ports that the constraints hold
+# constant (scan_mode) never switch and get none.
+proc is_buffer {inst} {
+    set master [[$inst getMaster] getName]
+    return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
+}
+
+proc logic_iterms {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+proc unbuffered_ports {} {
+    set clock_ports [lmap clock [all_clocks] {get_full_name [lindex [$clock sources] 0]}]
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in $clock_ports
+                || [sta::pin_sim_logic_value [sta::get_port_pin [get_ports [$bterm getName]]]] in {0 1}} {
+            continue
+        }
+        set iterms [logic_iterms $net]
+        if {[llength $iterms] && !([llength $iterms] == 1 && [is_buffer [[lindex $iterms 0] getInst]])} {
+            lappend found $bterm
+        }
+    }
+    return $found
+}
+
+proc add_port_buffer {bterm} {
+    set block [ord::get_db_block]
+    set net [$bterm getNet]
+    set iterms [logic_iterms $net]
+    set name port_buffer_[string map {[ _ ] _} [$bterm getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+    set inner [odb::dbNet_create $block ${name}_net]
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $inner
+    } else {
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm X] connect $net
+    }
+    $buffer setLocation {*}[[[lindex $iterms 0] getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    puts "repair: buffer $name on port [$bterm getName]"
+}
+
+set summary [open $reports/repair_summary.rpt w]
+set cells_before [masters]
+set fill_removed 0
+set ports [unbuffered_ports]
+if {[llength $ports]} {
+    remove_fillers
+    set fill_removed 1
+    set nets_before [connections]
+    global_route -start_incremental
+    foreach bterm $ports {
+        add_port_buffer $bterm
+    }
+    settle_changes ports $nets_before $cells_before
+}
+puts $summary "port buffers added: [llength $ports] ([lmap bterm $ports {$bterm getName}])"
+
+extract_corners routed
+puts $summary [timing_line routed]
+for {set round 1} {$round <= 3 && ![margins_met]} {incr round} {
+    if {!$fill_removed} {
+        remove_fillers
+        set fill_removed 1
+    }
+    set nets_before [connections]
+    set masters_before [masters]
+    global_route -start_incremental
+    source $::env(ROUTED_REPAIR_HOOK)
+    set settled [settle_changes round_$round $nets_before $masters_before]
+    if {![llength $settled]} {
+        puts $summary "round $round: no cell changed, margins missed"
+        break
+    }
     extract_corners round_$round
-    puts $summary [format "round %d: %d cells changed, %d nets routed again" $round [llength $changed] $destroyed]
+    puts $summary [format "round %d: %d cells changed, %d nets routed again" $round {*}$settled]
     puts $summary [timing_line round_$round]
 }
 
@@ -142,7 +224,7 @@ for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
 }
 puts $summary "antenna violations: $antennas"
 
-# Cells added and resized by the rounds
+# Cells added and resized by the repair
 set added 0
 set resized 0
 dict for {name master} [masters] {
