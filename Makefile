@@ -68,17 +68,6 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum
 
 floorplan: $(BUILD)/floorplan.odb
 
-# Placement and scan stitch
-PLACE_SCRIPTS := flow/place.tcl flow/report_place.tcl
-
-$(BUILD)/place.sum: $(BUILD)/floorplan.odb FORCE
-	@$(call stamp,$< $(PLACE_SCRIPTS) flow/scan_stitch.tcl flow/stage.tcl flow/config.tcl $(SDC_FUNC) tools/flow.mk,$(THREADS))
-
-$(BUILD)/place.odb: $(BUILD)/place.sum
-	$(call layout_stage,place,$(PLACE_SCRIPTS),$(BUILD)/floorplan.odb)
-
-place: $(BUILD)/place.odb
-
 # Extraction rules of the sign-off corners: capacitance times 1.12 (slow) and 0.88 (fast)
 RC_DIR := $(BUILD_ROOT)/rc
 KIT_RULES := $(call flow_setting,$$::rcx_rules)
@@ -92,20 +81,32 @@ $(RC_DIR)/rules.sum: FORCE
 $(RC_DIR)/max.rules: $(RC_DIR)/rules.sum
 	python3 scripts/rc_corners.py --rules $(KIT_RULES) --out $(RC_DIR)
 
+# Placement and scan stitch
+PLACE_SCRIPTS := flow/place.tcl flow/report_place.tcl
+
+$(BUILD)/place.sum: $(BUILD)/floorplan.odb $(RC_DIR)/max.rules FORCE
+	@$(call stamp,$< $(RC_DIR)/max.rules $(ESTIMATE_HOOK) scripts/cut_resistance.tcl $(PLACE_SCRIPTS) \
+	  flow/scan_stitch.tcl flow/stage.tcl flow/config.tcl $(SDC_FUNC) tools/flow.mk,$(THREADS))
+
+$(BUILD)/place.odb: $(BUILD)/place.sum
+	$(call layout_stage,place,$(PLACE_SCRIPTS),$(BUILD)/floorplan.odb)
+
+place: $(BUILD)/place.odb
+
 # Clock tree and routing
 CTS_SCRIPTS := flow/cts.tcl flow/report_clocks.tcl
 ROUTE_SCRIPTS := flow/route.tcl
 
 $(BUILD)/cts.sum: $(BUILD)/place.odb $(RC_DIR)/max.rules FORCE
-	@$(call stamp,$< $(RC_DIR)/max.rules $(ESTIMATE_HOOK) $(CTS_SCRIPTS) flow/stage.tcl flow/config.tcl $(SDC_FUNC) \
-	  tools/flow.mk,$(THREADS))
+	@$(call stamp,$< $(RC_DIR)/max.rules $(ESTIMATE_HOOK) scripts/cut_resistance.tcl $(CTS_SCRIPTS) flow/stage.tcl \
+	  flow/config.tcl $(SDC_FUNC) tools/flow.mk,$(THREADS))
 
 $(BUILD)/cts.odb: $(BUILD)/cts.sum
 	$(call layout_stage,cts,$(CTS_SCRIPTS),$(BUILD)/place.odb)
 
 $(BUILD)/route.sum: $(BUILD)/cts.odb $(RC_DIR)/max.rules FORCE
-	@$(call stamp,$< $(RC_DIR)/max.rules $(ESTIMATE_HOOK) $(ROUTE_SCRIPTS) flow/stage.tcl flow/config.tcl $(SDC_FUNC) \
-	  tools/flow.mk,$(THREADS))
+	@$(call stamp,$< $(RC_DIR)/max.rules $(ESTIMATE_HOOK) scripts/cut_resistance.tcl $(ROUTE_SCRIPTS) flow/stage.tcl \
+	  flow/config.tcl $(SDC_FUNC) tools/flow.mk,$(THREADS))
 
 $(BUILD)/route.odb: $(BUILD)/route.sum
 	$(call layout_stage,route,$(ROUTE_SCRIPTS),$(BUILD)/cts.odb)
@@ -114,27 +115,31 @@ cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 
 # Repair on the routed and extracted block
+# Both stages extract the routed block with sign-off's extractor, at the slow and the fast corner's rules.
 REPAIR_SCRIPTS := flow/repair.tcl
+EXTRACTION_FILES := $(RC_DIR)/max.rules $(RC_DIR)/min.rules flow/parasitics.tcl scripts/extract_spef.tcl \
+  scripts/cut_resistance.tcl
+EXTRACTION_SETTINGS = MAX_RC_RULES=$(RC_DIR)/max.rules MIN_RC_RULES=$(RC_DIR)/min.rules EXTRACTOR=$(EXTRACTOR)
 
 $(BUILD)/repair.sum: $(BUILD)/route.odb $(RC_DIR)/max.rules FORCE
-	@$(call stamp,$< $(RC_DIR)/max.rules $(ESTIMATE_HOOK) $(REPAIR_SCRIPTS) $(ROUTED_REPAIR_HOOK) flow/stage.tcl flow/config.tcl \
-	  $(SDC_FUNC) tools/flow.mk,$(THREADS))
+	@$(call stamp,$< $(EXTRACTION_FILES) $(ESTIMATE_HOOK) $(REPAIR_SCRIPTS) $(ROUTED_REPAIR_HOOK) flow/stage.tcl \
+	  flow/config.tcl $(SDC_FUNC) tools/flow.mk,$(THREADS))
 
 $(BUILD)/repair.odb: $(BUILD)/repair.sum
 	$(call layout_stage,repair,$(REPAIR_SCRIPTS),$(BUILD)/route.odb,\
-	  ROUTED_REPAIR_HOOK=$(ROUTED_REPAIR_HOOK) MAX_RC_RULES=$(RC_DIR)/max.rules)
+	  ROUTED_REPAIR_HOOK=$(ROUTED_REPAIR_HOOK) $(EXTRACTION_SETTINGS))
 
 repair: $(BUILD)/repair.odb
 
 # Final database and netlist
 FINAL_SCRIPTS := flow/final.tcl
 
-$(BUILD)/final.sum: $(BUILD)/repair.odb FORCE
-	@$(call stamp,$< $(RC_DIR)/max.rules $(ESTIMATE_HOOK) $(FINAL_SCRIPTS) flow/stage.tcl flow/config.tcl $(SDC_FUNC) \
+$(BUILD)/final.sum: $(BUILD)/repair.odb $(RC_DIR)/max.rules FORCE
+	@$(call stamp,$< $(EXTRACTION_FILES) $(ESTIMATE_HOOK) $(FINAL_SCRIPTS) flow/stage.tcl flow/config.tcl $(SDC_FUNC) \
 	  tools/flow.mk,$(THREADS))
 
 $(BUILD)/final.odb: $(BUILD)/final.sum
-	$(call layout_stage,final,$(FINAL_SCRIPTS),$(BUILD)/repair.odb)
+	$(call layout_stage,final,$(FINAL_SCRIPTS),$(BUILD)/repair.odb,$(EXTRACTION_SETTINGS))
 
 final: $(BUILD)/final.odb
 
