@@ -24,10 +24,11 @@ puts $summary [slack_line "global route"]
 # Repair on the global routes
 # Sign-off extracts the slow corner with its maximum RC, which read up to 0.35 ns worse than these estimates on long
 # nets of the first routed run, so setup is repaired to that margin here.
-# Long wires on small drivers lose the most there, so wires over 400 um are buffered first.
+# Wires get no length limit. A limit of 400 um buffered 5,910 nets whatever their slack, and the setup repairs reach
+# the same routed slack without those buffers.
 set route_setup_margin 0.35
 global_route -start_incremental
-repair_design -max_wire_length 400
+repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $::hold_margin
 detailed_placement
