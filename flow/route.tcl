@@ -22,11 +22,12 @@ read_sdc $::env(SDC_FILE)
 puts $summary [slack_line "global route"]
 
 # Repair on the global routes
-# Sign-off extracts the slow corner with its maximum RC, which read up to 0.35 ns worse than these estimates on long
-# nets of the first routed run, so setup is repaired to that margin here.
+# The estimates take the slow sign-off corner's extraction rules, and the routed block is repaired again on extracted
+# wires, so setup keeps only a small margin here. The 0.35 ns of the first routed run, whose estimates were nominal,
+# had the repair work on 957 ends and left the routed block no more slack.
 # Wires get no length limit. A limit of 400 um buffered 5,910 nets whatever their slack, and the setup repairs reach
 # the same routed slack without those buffers.
-set route_setup_margin 0.35
+set route_setup_margin 0.05
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $route_setup_margin
