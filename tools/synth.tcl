@@ -47,6 +47,11 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name == $::clock_gate_cell"
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
+# Reset nets ideal
+# The core reset reaches the falling-edge SRAM launch registers in half a period through a fan-out that layout
+# builds as a buffer tree and sign-off times as recovery. Timed here, it misses by 2 ns and relaxes the whole clock.
+set_ideal_network [get_nets {core_rst_n ring_sync_rst_n}]
+
 # Synthesis margin
 # The scan flops swapped in after the floorplan cost each path about 0.18 ns, and the estimate misses some wire, so
 # synthesis aims at a tighter setup than sign-off asks for.
