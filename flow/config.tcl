@@ -51,8 +51,9 @@ set ::late_kit_banned {sg13g2_mux4_1 sg13g2_a22oi_1 sg13g2_a221oi_1 sg13g2_dlyga
 set ::site CoreSite
 set ::core_utilization 0.62
 set ::core_aspect 1.6
-# Fixed at RTL freeze: 62 % utilization at 1.6:1 of the netlist of commit b6db90e, so later netlists keep the outline
-set ::core_size {2817.60 1761.48}
+# Fixed at the RTL freeze of release 2.0: 62 % utilization at 1.6:1 of the netlist of commit 95f1e62 (release 1.x had
+# 2817.60 x 1761.48 um from commit b6db90e), so later netlists keep the outline
+set ::core_size {2663.04 1663.20}
 set ::core_margin 20.0
 set ::min_signal_layer Metal2
 set ::max_signal_layer Metal5

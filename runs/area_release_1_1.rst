@@ -122,7 +122,7 @@ removed 3,989.
 Budget
 ------
 
-The specification's size is about 2.6 mm2 as placed with the twelve SRAMs (0.594 mm2), so the aim is 2.0 mm2 of
+The requirements' size is about 2.6 mm2 as placed with the twelve SRAMs (0.594 mm2), so the aim is 2.0 mm2 of
 standard cells after routing, 27 % below release 1.1. The budget splits that aim by unit and by class. The column
 "plan" is a trial layout of the nine RTL changes of the area recovery plan (``doc/area_recovery.rst``) together
 with the route stage without its wire length limit, on release 1.1's outline: synthesis 1.929 mm2, final 2.328 mm2,

@@ -109,14 +109,15 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches between clock gates on a scan chain, open while the clock of the flop before them is low"
 
-# Outline fixed at RTL freeze: 62 % utilization at 1.6:1 of the netlist of b6db90e, core 2817.60 x 1761.48 um
+# Outline fixed at the RTL freeze of release 2.0: 62 % utilization at 1.6:1 of the netlist of 95f1e62, core 2663.04 x
+# 1663.20 um
 [[goal]]
 figure = "die_width_um"
-max = 2857.92
+max = 2703.36
 
 [[goal]]
 figure = "die_height_um"
-max = 1806.84
+max = 1708.56
 
 # Static drop: the block's share of the specification's 3 % per rail, since the chip's own grid above the block
 # adds to it. The feed points are the crossings with the chip's TopMetal2 straps (signoff/rasbora_loc_sources.toml).
