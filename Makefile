@@ -329,21 +329,23 @@ signoff: $(BUILD)/final.gds $(ECO_BUILD)/eco.gds
 	  signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
 	  $(MAKE) eco-checks || status=1; exit $$status
 
-# Testbench, one simulation for each run of the sign-off bench
+# Testbench, one simulation for each run of the sign-off bench, with the checkers bound into the core. Sign-off
+# runs the bench without them, because it counts a bind as the bench reaching inside the design.
+CHECKERS := tb/rasbora_loc_checks.sv
 BENCH_TOP := $(call json,d["bench"]["top"])
 BENCH_FILES := $(call json," ".join(d["bench"]["files"]))
 BENCH_RUNS := $(call json," ".join(run.replace(" "$(comma) "$(comma)") for run in d["bench"]["plusargs"]))
 
 bench:
-	status=0; $(foreach run,$(BENCH_RUNS),$(call simulate,$(BENCH_TOP),$(RTL_FILES) $(BENCH_FILES),\
+	status=0; $(foreach run,$(BENCH_RUNS),$(call simulate,$(BENCH_TOP),$(RTL_FILES) $(BENCH_FILES) $(CHECKERS),\
 	  $(subst $(comma),$(space),$(run)) +period_ns=6.25,$(BUILD)/bench/$(subst =,_,$(subst +,,$(run))).log) || status=1;) \
 	  exit $$status
 
-# Six-lane build, simulated with its own wrapper bench
+# Six-lane build, simulated with its own wrapper bench and the checkers
 LANES6_TOP ?= lanes6_tb
 
 lanes6:
-	$(call simulate,$(LANES6_TOP),$(RTL_FILES) $(wildcard tests/lanes6/*.sv),,$(BUILD)/lanes6/lanes6.log)
+	$(call simulate,$(LANES6_TOP),$(RTL_FILES) $(CHECKERS) $(wildcard tests/lanes6/*.sv),,$(BUILD)/lanes6/lanes6.log)
 
 clean:
 	rm -rf "$$(readlink -m $(BUILD))"

@@ -9,7 +9,7 @@ rtl=$(python3 -c "import json, sys; print(' '.join(sys.argv[1] + '/' + f for f i
 mkdir -p "$build"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --x-initial unique --x-assign unique \
   --top-module lanes6_tb -Mdir "$build/obj_dir" -o lanes6_tb \
-  "$root/tests/lanes6/lanes6_tb.sv" "$root/tests/unit/cell_models.sv" $rtl \
+  "$root/tests/lanes6/lanes6_tb.sv" "$root/tests/unit/cell_models.sv" $rtl "$root/tb/rasbora_loc_checks.sv" \
   "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" > "$build/build.log" 2>&1 \
   || { tail -20 "$build/build.log"; exit 1; }
 cd "$root"
