@@ -110,6 +110,37 @@ The six-lane build is checked outside this bench, since the sign-off bench must 
 ``workload.vec`` at one sample every 32 cycles. It compares every output with the vector file and prints the latency
 of each channel (review row 5).
 
+Bound checkers
+~~~~~~~~~~~~~~
+
+Since release 2.0 several units read registers of another unit in place of their own copies, and the port checks
+of the bench can miss a hold that breaks by a cycle. ``tb/rasbora_loc_checks.sv`` binds small checkers into the
+engine, the gain distribution and the lanes for these holds. ``make bench`` and ``make lanes6`` add them to every run.
+The sign-off bench runs without them, because sign-off counts a ``bind`` as the bench reaching inside the design.
+
+========================== ================================================= =====================================
+Checker                    Hold                                              Fault it fired on
+========================== ================================================= =====================================
+``rls_input_hold_check``   ``taps`` and ``lambda`` of the engine keep their  ``lambda`` taken from the applied
+                           values from an accepted update start through      configuration in place of
+                           cycle 13, unless ``restart`` or the core reset    ``sample_lambda_q``
+                           comes first
+``rls_gain_hold_check``    ``gain`` keeps its value from ``gain_valid`` to   ``gain`` also written in cycle 27
+                           the next update start or restart
+``gain_copy_check``        The gain distribution's copy equals the engine's  Copy taken a cycle late
+                           ``gain`` of the update start cycle
+``lane_sample_hold_check`` The lane's ``corrected`` and ``sample_data`` hold Profile registers loaded on every
+                           from ``sample_valid`` through 8 cycles later at   ``rx_valid``
+                           12 lanes and 10 at 6 lanes, and the lane's valid
+                           flag comes one cycle before that end
+========================== ================================================= =====================================
+
+The bench never applies a new forgetting factor inside an update, and its stray ``rx_valid`` words come only in the
+ring and errors runs. ``tests/rls_hold/rls_hold_tb.sv`` is a short directed test that does both: a ``chirp_start``
+with a new factor in update cycle 6 of an even sample, and a stray ``rx_valid`` 4 cycles after a strobe.
+``tests/rls_hold/run.sh`` (in ``make checks-test``) runs it on the RTL, which must pass, and on four copies of the
+RTL with the faults of the table, each of which must fire its checker.
+
 What is not checked
 ~~~~~~~~~~~~~~~~~~~
 
