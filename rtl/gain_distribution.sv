@@ -1,8 +1,8 @@
 // Gain distribution: carries reference taps, RLS gains and the learn rate to the lanes in two register stages,
 // one operand per cycle. A sequencer steps through the lane slot after each accepted sample and sends an operation
-// code along with the operands, so all lanes run the same schedule without counters of their own. Gains are kept in
-// two banks chosen by bit 1 of the sample index of their update, because the lanes still read the gain of update n
-// in the slot of sample n+3, when the gain of update n+2 may already have arrived.
+// code along with the operands, so all lanes run the same schedule without counters of their own. One copy of the
+// gain is taken at every update start, when the engine still holds the gain of the update before, so the lanes
+// read the gain of update n in slots n+2 and n+3 even after the gain of update n+2 has arrived.
 
 module gain_distribution #(
   parameter int LANES = 12
