@@ -19,6 +19,9 @@ endef
 # Hook of the routed repair, which uses laypnr's own commands
 ROUTED_REPAIR_HOOK := tools/hooks/routed_repair.tcl
 
+# Hook that builds the clock trees, with laypnr's own options of the tree builder
+CLOCK_TREE_HOOK := tools/hooks/clock_tree.tcl
+
 # Hook that has the estimates take the slow corner's extraction rules
 ESTIMATE_HOOK := tools/hooks/estimate_rules.tcl
 
