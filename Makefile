@@ -98,11 +98,11 @@ CTS_SCRIPTS := flow/cts.tcl flow/report_clocks.tcl
 ROUTE_SCRIPTS := flow/route.tcl
 
 $(BUILD)/cts.sum: $(BUILD)/place.odb $(RC_DIR)/max.rules FORCE
-	@$(call stamp,$< $(RC_DIR)/max.rules $(ESTIMATE_HOOK) scripts/cut_resistance.tcl $(CTS_SCRIPTS) flow/stage.tcl \
-	  flow/config.tcl $(SDC_FUNC) tools/flow.mk,$(THREADS))
+	@$(call stamp,$< $(RC_DIR)/max.rules $(ESTIMATE_HOOK) $(CLOCK_TREE_HOOK) scripts/cut_resistance.tcl $(CTS_SCRIPTS) \
+	  flow/stage.tcl flow/config.tcl $(SDC_FUNC) tools/flow.mk,$(THREADS))
 
 $(BUILD)/cts.odb: $(BUILD)/cts.sum
-	$(call layout_stage,cts,$(CTS_SCRIPTS),$(BUILD)/place.odb)
+	$(call layout_stage,cts,$(CTS_SCRIPTS),$(BUILD)/place.odb,CLOCK_TREE_HOOK=$(CLOCK_TREE_HOOK))
 
 $(BUILD)/route.sum: $(BUILD)/cts.odb $(RC_DIR)/max.rules FORCE
 	@$(call stamp,$< $(RC_DIR)/max.rules $(ESTIMATE_HOOK) scripts/cut_resistance.tcl $(ROUTE_SCRIPTS) flow/stage.tcl \
@@ -122,7 +122,7 @@ EXTRACTION_FILES := $(RC_DIR)/max.rules $(RC_DIR)/min.rules flow/parasitics.tcl 
 EXTRACTION_SETTINGS = MAX_RC_RULES=$(RC_DIR)/max.rules MIN_RC_RULES=$(RC_DIR)/min.rules EXTRACTOR=$(EXTRACTOR)
 
 $(BUILD)/repair.sum: $(BUILD)/route.odb $(RC_DIR)/max.rules FORCE
-	@$(call stamp,$< $(EXTRACTION_FILES) $(ESTIMATE_HOOK) $(REPAIR_SCRIPTS) $(ROUTED_REPAIR_HOOK) flow/stage.tcl \
+	@$(call stamp,$< $(EXTRACTION_FILES) $(ESTIMATE_HOOK) $(REPAIR_SCRIPTS) flow/trim_clock.tcl scripts/clock_latency.tcl $(ROUTED_REPAIR_HOOK) flow/stage.tcl \
 	  flow/config.tcl $(SDC_FUNC) tools/flow.mk,$(THREADS))
 
 $(BUILD)/repair.odb: $(BUILD)/repair.sum

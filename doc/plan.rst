@@ -738,6 +738,18 @@ core                                   2817.60 x 1761.48 um (4.96 mm2)
 die                                    2857.92 x 1806.84 um (5.16 mm2)
 =====================================  ===================
 
+Release 2.0 removed registers and logic (``doc/area_recovery.rst``), and its RTL freeze (commit 95f1e62, outline
+fixed in 348b48c) gave the outline that the flow now keeps:
+
+=====================================  ===================
+quantity                               value
+=====================================  ===================
+cells with scan flops                  2.154 mm2
+twelve SRAMs                           0.594 mm2
+core                                   2663.04 x 1663.20 um (4.43 mm2)
+die                                    2703.36 x 1708.56 um (4.62 mm2)
+=====================================  ===================
+
 Columns
 ~~~~~~~
 
@@ -757,6 +769,9 @@ lane strips        canceller_lane 0 to 11          the rest                     
 output band        output_stage                    its area at 62 %, at least 40 um               40 um
 =================  ==============================  =============================================  ===========
 
+On release 2.0's outline the same rules give 40 um for the input band, SRAM columns from x = 60 and 516 um, the RLS
+column from 953 to 1473 um (520 um), the lane strips from 1473 to 2623 um (1150 um) and 40 um for the output band.
+
 SRAM columns
 ~~~~~~~~~~~~
 
@@ -769,6 +784,8 @@ the rest of the height:
 .. math::
 
    b = \frac{H - 3 \times 239.74\ \mu m}{4} = 258.7\ \mu m \quad (H = 1753.9\ \mu m)
+
+and 236.0 um on release 2.0's outline (H = 1663.2 um).
 
 The SRAM of channel c sits in row c/2 (row 0 at the north) and column c mod 2. Its profile stage is guided into the
 half of the band that its pins face, or into the whole band at the north and south edges:
@@ -804,10 +821,12 @@ all twelve SRAMs within half a period. With the synchronizer at the north end th
 Lane strips and bus corridor
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Lane l has a strip of H/12 = 146 um at the height of its channel's input and output pins, lane 0 at the north. At
+Lane l has a strip of H/12 = 146 um (138.6 um on release 2.0's outline) at the height of its channel's input and
+output pins, lane 0 at the north. At
 LANES = 6 each strip is H/6 high.
 
-The bus corridor is 300 um wide and centred on the lane strips (x = 1986 to 2286 um on the first netlist). The
+The bus corridor is 300 um wide and centred on the lane strips (x = 1986 to 2286 um on the first netlist, 1898 to
+2198 um on release 2.0's outline). The
 first register stage of the bus (the flops behind bus_in_*) is guided into a box along the north edge of the
 corridor, the second stage (the flops in front of bus_out_*) along the south edge. Each box is
 
@@ -834,7 +853,7 @@ ports                                       edge       layer      order
 ==========================================  =========  =========  ==================================================
 rx_valid, rx_data, ref_*, chirp_*           west       Metal3     channel 0 at the north, each channel's valid then
                                                                   data bits 0 to 31; reference and strobe between
-                                                                  channels 5 and 6; spread evenly (4.0 um pitch)
+                                                                  channels 5 and 6; spread evenly (3.85 um pitch on release 2.0's outline)
 out_valid, out_data                         east       Metal3     lane order from the north, as on the west edge
 bus_in_valid, bus_in_last, bus_in_data      north      Metal4     across the corridor, valid, last, then bits 0 to
                                                                   255 (1.16 um pitch)
@@ -865,7 +884,8 @@ The block draws nothing on TopMetal2, which is the chip's.
 The chip feeds the block from its own TopMetal2 straps. We assume straps 10 um wide running east-west, with VDD and
 VSS alternating every 100.8 um (each net every 201.6 um, the first VDD centre line 75.6 um and the first VSS centre
 line 176.4 um above the die's south edge). Lines 90.8 um apart keep the kit's TM2.bR spacing with room to spare. The
-block is fed only where these straps cross its TopMetal1 straps of the same net: 257 points on VDD and 224 on VSS.
+block is fed only where these straps cross its TopMetal1 straps of the same net: 212 points on VDD and 216 on VSS
+on release 2.0's outline (257 and 224 on release 1.x's).
 ``scripts/supply_sources.py`` derives the points from the placed straps into ``signoff/rasbora_loc_sources.toml``,
 which both sign-off configurations include, and ``make check-floorplan`` fails when that file no longer matches the
 straps. The settings are in ``flow/config.tcl``.
@@ -956,11 +976,19 @@ rules with the capacitance times 1.12). With the platform's default wire values 
 40 % slower than the extraction of the routed block, so the long branches to the SRAM columns came out 120 to 155 ps
 earlier than it had planned, and the branches spread apart.
 
-The builder may also place its buffers up to 450 um apart. At 150 um the tree to the 18,260 ``clk`` sinks was 22 to
-24 levels deep and took 3.4 ns at slow. At 450 um it is 13 to 17 levels deep, about 2.2 ns, and leaves fewer
-unshared stages for the derates to act on. The skew bound given to the builder is 0.08 ns, about half the target,
-because the builder keeps part of its bound back for routing. The attempts that led to these settings are in the
-closure record (``runs/signoff_closure.rst``).
+The builder may also place its buffers far apart. At 150 um the tree to release 1.x's 18,260 ``clk`` sinks was 22
+to 24 levels deep and took 3.4 ns at slow, and at 450 um it was 13 to 17 levels deep, about 2.2 ns. The skew bound
+given to the builder is 0.08 ns, about half the target, because the builder keeps part of its bound back for
+routing. The attempts that led to these settings are in the closure record (``runs/signoff_closure.rst``).
+
+On release 2.0's netlist (14,670 ``clk`` sinks) the same settings gave a routed skew of 0.173 ns. Built without
+regard to the data paths the tree came to 0.172 ns at 450 um and 0.156 ns at 300 um between buffers, with 0.24 ns
+of setup left, so the builder now works that way at 300 um (insertion about 3.05 ns at slow, under the 3.75 ns
+target). The repair stage then trims the tails on the extracted wires: while the ``clk`` sinks span more than
+0.125 ns at slow, the leaf or parent buffer of the earliest sink is made one size smaller or that of the latest one
+size larger, one cell a step, where that pulls the sinks outside a window around the median in
+(``flow/trim_clock.tcl``). On release 2.0 two parent buffers went from ``sg13g2_buf_4`` to ``sg13g2_buf_8``, and
+the routed skew came to 0.133 ns.
 
 Scan
 ----
@@ -972,7 +1000,7 @@ scan_en. After the first global placement the flops are stitched into 17 chains:
 * Chains 0 to 15 hold the clk registers, chain 16 the ring_clk registers.
 * The clk flops are grouped by clock gate. The groups are ordered along the die in four vertical stripes, north to
   south and back, and each group's flops in 40 um rows, west to east and back. That order is cut into 16 chains of
-  equal length (1137 or 1138 flops on the first netlist).
+  equal length (1137 or 1138 flops on the first netlist, 913 or 914 on release 2.0).
 * Within a chain, the flops on the inverted clock go first.
 * Where a chain passes from one gate's flops to another's on the same clock edge, a lockup latch (sg13g2_dllrq_1,
   RESET_B tied high, open while the clock of the flop before it is low) is put between them. No latch is needed from
@@ -984,7 +1012,7 @@ scan_en. After the first global placement the flops are stitched into 17 chains:
 =======  ==========  ============  ==============
 chain    clock       flops         lockup latches
 =======  ==========  ============  ==============
-0 - 15   clk         1137 or 1138  0 to 7 each
+0 - 15   clk         913 or 914    0 to 8 each
 16       ring_clk    188           0
 =======  ==========  ============  ==============
 

@@ -86,9 +86,13 @@ set ::place_density 0.70
 # Clock tree
 set ::cts_buffer sg13g2_buf_8
 set ::cts_cluster_size 8
-# Buffers up to 450 um apart on the long runs to the gates: at 150 um the tree was 22 to 24 levels deep, 3.4 ns at
-# slow, and its branches drifted apart after routing.
-set ::cts_buffer_distance 450
+# Buffers up to 300 um apart on the long runs to the gates: at 150 um the tree was 22 to 24 levels deep, 3.4 ns at
+# slow, and its branches drifted apart after routing. On the release 2.0 netlist, built without regard to the data
+# paths, the routed skew came to 0.172 ns at 450 um and to 0.156 ns at 300 um.
+set ::cts_buffer_distance 300
+# Span of the clk sink arrivals at slow that the repair stage trims the tree's tails to, on extracted wires; the
+# specification's skew target is 0.15 ns, and rerouting the resized leaves moves it by a few ps
+set ::clock_trim_goal 0.125
 
 # Repair
 # The SRAM's hold window needs this margin at the fast corner.

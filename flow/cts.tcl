@@ -10,11 +10,13 @@ buffer_ports -inputs -outputs
 detailed_placement
 
 # Trees for clk and ring_clk
-# The kit's fanout limit of 8 binds clock nets too, so no leaf cluster takes more than 8 sinks. The skew bound is
-# about half the specification's 0.15 ns, because the builder keeps back some of it for routing.
-clock_tree_synthesis -root_buf $::cts_buffer -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -sink_clustering_size $::cts_cluster_size -distance_between_buffers $::cts_buffer_distance \
-    -max_skew 0.08
+# The kit's fanout limit of 8 binds clock nets too, so no leaf cluster takes more than 8 sinks. The tree builder's
+# call comes from a hook, because its skew bound and the choice to ignore the data paths are options of the layout
+# tool's own.
+if {![info exists ::env(CLOCK_TREE_HOOK)] || ![file isfile $::env(CLOCK_TREE_HOOK)]} {
+    error "cts: no clock tree hook given (CLOCK_TREE_HOOK)"
+}
+source $::env(CLOCK_TREE_HOOK)
 global_connect
 
 # Port budgets follow the tree

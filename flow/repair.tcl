@@ -196,6 +196,22 @@ puts $summary "port buffers added: [llength $ports] ([lmap bterm $ports {$bterm 
 
 extract_corners routed
 puts $summary [timing_line routed]
+
+# Clock tree tails
+if {!$fill_removed} {
+    remove_fillers
+    set fill_removed 1
+}
+set nets_before [connections]
+set masters_before [masters]
+global_route -start_incremental
+source flow/trim_clock.tcl
+set settled [settle_changes clock $nets_before $masters_before]
+if {[llength $settled]} {
+    extract_corners clock
+    puts $summary [format "clock tails: %d leaf buffers resized, %d nets routed again" {*}$settled]
+    puts $summary [timing_line clock]
+}
 for {set round 1} {$round <= 3 && ![margins_met]} {incr round} {
     if {!$fill_removed} {
         remove_fillers
