@@ -402,7 +402,9 @@ proc masters {} {
     return $found
 }
 
-set ::eco_setup_margin $::setup_margin
+# The repair aims 0.03 ns above the setup target: aiming at zero, it stopped at +0.001 ns on release 2.0, which
+# leaves nothing for the few ps by which the ECO's timer and sign-off's can differ.
+set ::eco_setup_margin [expr {$::setup_margin + 0.03}]
 set ::eco_hold_margin $::hold_margin
 for {set round 1} {$round <= 3} {incr round} {
     set nets_before [connections]
