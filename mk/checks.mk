@@ -31,7 +31,7 @@ SIGNOFF_CORNER_typ := typ_1p20V_25C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
 
 .PHONY: late-kit count-banned check-tm2 check-em check-clock-slew check-clock-tree check-scan check-xprop
-.PHONY: check-late-kit-timing check-views check-eco-views checks growth area-table path-classes density-report
+.PHONY: check-late-kit-timing check-views check-eco-views checks growth area-table path-classes density-report power-groups
 .PHONY: checks-test test-scan test-xprop
 
 checks: check-tm2 check-em check-clock-slew check-clock-tree check-scan check-xprop check-late-kit-timing
@@ -152,7 +152,7 @@ check-eco-views: eco-views
 	$(call check_views,$(ECO_VIEWS),$(ECO_REPORTS)/views,$(LATE_TECH_LEF))
 
 # Tests of the checks on inputs with known faults
-CHECK_TESTS := bench_status late_kit tm2 em clock_slew late_kit_timing clock_tree cut_resistance supply_sources growth integration_tables views eco_changes \
+CHECK_TESTS := bench_status power_groups late_kit tm2 em clock_slew late_kit_timing clock_tree cut_resistance supply_sources growth integration_tables views eco_changes \
   metal_density timer_table area_table rls_hold
 
 # $(1) command that must fail, $(2) logs, $(3) expected message
@@ -240,3 +240,10 @@ flow-timer-table:
 	  --setup-signoff $(TIMING_SIGNOFF)/$(SIGNOFF_CORNER_slow)/sta.tsv \
 	  --hold-signoff $(TIMING_SIGNOFF)/$(SIGNOFF_CORNER_fast)/sta.tsv > $(CHECKS)/flow_timer_table.rpt; \
 	  status=$$?; cat $(CHECKS)/flow_timer_table.rpt; exit $$status
+
+# Power of the sign-off run's workload by group (clock network, registers, combinational logic, SRAMs)
+power-groups:
+	mkdir -p $(CHECKS)
+	python3 scripts/power_groups.py $(SIGNOFF_OUT)/power/instances.tsv > $(CHECKS)/power_groups.rpt \
+	  || { cat $(CHECKS)/power_groups.rpt; exit 1; }
+	cat $(CHECKS)/power_groups.rpt
