@@ -21,6 +21,10 @@ Date         Commit     Stage        WNS ns  TNS ns    Hold ns   Overflow   DRC 
 2026-12-25   767f827    ECO sign-off +0.136  0         +0.091    none [6]   0 [4]     2.907 cells  release_1_0.rst
 2026-12-25   149bd35    sign-off     +0.211  0         +0.072    none [3]   0 [4]     2.734 cells  release_1_1.rst
 2026-12-25   149bd35    ECO sign-off +0.042  0         +0.101    none [6]   0 [4]     2.907 cells  release_1_1.rst
+2026-12-25   d00f016    timing [10]  +0.210  0         n/a       none [3]   n/a       2.328 cells  closure_2_0.rst
+2026-12-25   348b48c    timing [10]  +0.240  0         +0.092    none [3]   n/a       2.317 cells  closure_2_0.rst
+2026-12-25   f0a289c    sign-off     +0.236  0         +0.101    none [3]   0 [4]     2.315 cells  closure_2_0.rst
+2026-12-25   2221848    late ECO     +0.040  0         +0.100    none [6]   0 [7]     n/a          closure_2_0.rst
 ============ ========== ============ ======= ========= ========= ========== ========= ============ =====================
 
 [1] Run 8 of the placement record, ideal clocks. [2] Congestion estimate of the placer, no global route.
@@ -28,6 +32,9 @@ Date         Commit     Stage        WNS ns  TNS ns    Hold ns   Overflow   DRC 
 fill the row.
 [5] Stopped after the check that failed (crossings, then slack). [6] Incremental global route of the ECO.
 [7] Router DRC of the ECO; its figures are the router's extraction with the late rules, not a sign-off run's.
+[10] Sign-off's timing groups alone (``--only``), on a trial layout of the area recovery plan with uncommitted RTL
+changes (d00f016) and on the first layout of release 2.0's frozen RTL (348b48c), whose clock tree missed its skew
+target.
 [8] Run 8 of the clock tree attempts; the attempts before it are in the same record. [9] Router DRC; slack from
 the router's extraction with the sign-off corners' rules.
 
