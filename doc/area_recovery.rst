@@ -89,6 +89,7 @@ flops. The figures of record come from the synthesis of the committed RTL with t
    output register stay as in release 1.1.
 7. **Bin p.** The profile difference register holds d - p exactly in 17 bits, so p = d - (d - p) without rounding,
    and the stage's copy of p goes (Profile stage).
+
 9. **Operand field.** No lane operation uses a tap and a coefficient at once, so the distribution sends the one
    that the operation needs in one 36-bit field, in place of a 32-bit tap and a 36-bit coefficient (Lane schedule).
 
@@ -147,15 +148,16 @@ New paths of one cycle
 Three changes turn a register-to-register transport into one cycle of wire with logic, and their distances on the new
 outline (from unit centres) are:
 
-=============================================================== ==================== ========================
-path                                                            release 1.1          length on the new outline
-=============================================================== ==================== ========================
-profile stage data register, lane output select, port register  three register hops  1.94 to 2.56 mm
+================================================================== ===================== ===================
+path                                                               release 1.1           length on the new
+                                                                                         outline
+================================================================== ===================== ===================
+profile stage data register, lane output select, port register     three register hops   1.94 to 2.56 mm
 (bypass)
-profile stage difference register, lane subtraction and the two  wire into the lane's 0.7 to 2.35 mm
-saturations, error register                                     copy
-input stage ``sample_lambda_q`` to the RLS engine's alpha sum    the engine's copy     at least 0.91 mm
-=============================================================== ==================== ========================
+profile stage difference register, lane subtraction and the two    wire into the lane's  0.7 to 2.35 mm
+saturations, error register                                        copy
+input stage ``sample_lambda_q`` to the RLS engine's alpha sum      the engine's copy     at least 0.91 mm
+================================================================== ===================== ===================
 
 The specification's only figure for a wire in one period is about 1.5 mm of buffered Metal4, so the bypass path is
 the longest in the block. Each of these paths is single-cycle by design and is timed as such, with no multicycle

@@ -115,40 +115,42 @@ E4   low      The ECO's rows of the sign-off record mixed   One whole recording 
               two builds of the ECO.                        1.1 hands over wrote them.
 E5   low      The first paragraph credited the review to    The paragraph says what was done.                 this document
               engineers who do not exist.
-R1   medium   The plan turns three register hops into one   Each path stays single-cycle and is timed as      Sign-off timing of the
-              cycle: in bypass the profile stage's d        such, with no exception. Sign-off's timing of a   trial layout (area
-              register drives the east port register        trial layout was read for each: bypass to the     record, section
-              through the lane's output select, 1.94 to     port +1.38 ns, profile difference to the lane's   Budget); the release
-              2.56 mm on the new outline, where the         error register +0.58 ns at slow. The lane keeps   2.0 sign-off runs
-              specification gives one period for about     its copy of d if the new outline loses that.
-              1.5 mm of buffered wire.
-R2   medium   The one-stage lane multiplier meets only      The change stays only with 0.4 ns of setup on     The same trial timing
-              5.8 ns in synthesis, but stages rich in       the lane multiplier paths in sign-off's timing:   (+0.469 ns), the late
-              Booth selectors need about 0.4 ns for the     the trial layout gave +0.469 ns. Otherwise the    kit ECO of release 2.0
-              late kit's replacements.                      partial-product registers stay.
-R3   medium   The area figures of the plan come from a      The reset nets are ideal in synthesis, and the    Synthesis of release
-              synthesis that relaxed the clock to about     outline is taken from the netlist of the          2.0, ``make growth``
+R1   medium   The plan turns three register hops into one   Each path stays single-cycle and is timed as      Trial timing (closure
+              cycle: in bypass the profile stage's d        such, with no exception. Sign-off's timing of a   record of 2.0); the whole
+              register drives the east port register        trial layout was read for each: bypass to the     sign-off run of f0a289c
+              through the lane's output select, 1.94 to     port +1.38 ns, profile difference to the lane's
+              2.56 mm on the new outline, where the         error register +0.58 ns at slow. The lane keeps
+              specification gives one period for about 1.5  its copy of d if the new outline loses that.
+              mm of buffered wire.
+R2   medium   The one-stage lane multiplier meets only 5.8  The change stays only with 0.4 ns of setup on the The same trial timing;
+              ns in synthesis, but stages rich in Booth     lane multiplier paths in sign-off's timing: the   ``make eco-timing`` of 2.0
+              selectors need about 0.4 ns for the late      trial layout gave +0.469 ns. Otherwise the
+              kit's replacements.                           partial-product registers stay.
+R3   medium   The area figures of the plan come from a      The reset nets are ideal in synthesis, and the    Synthesis of 95f1e62,
+              synthesis that relaxed the clock to about     outline is taken from the netlist of the          ``make growth``
               10.3 ns because of the reset path.            committed RTL with that change.
-R4   medium   431 west pins at the 4.0 um pitch need 1720   The flow spreads each edge's pins over it; the    ``make check-floorplan``
-              um, more than the new core height of 1659     pitch becomes about 3.85 um and the pin table
-              um.                                           gives the rule, not the pitch.
-R5   medium   The plan shrinks the frozen outline but       Release 2.0 fixes its own outline and die goals   Release 2.0 record
-              redoes neither the freeze nor the late kit    at its RTL freeze, and the late kit ECO runs
+R4   medium   431 west pins at the 4.0 um pitch need 1720   The flow spreads each edge's pins over it, so the ``make check-floorplan``
+              um, more than the new core height of 1663 um. pitch becomes about 3.85 um; the pin table gives
+                                                            the rule.
+R5   medium   The plan shrinks the frozen outline but       Release 2.0 fixes its own outline and die goals   Commit 348b48c; ``make
+              redoes neither the freeze nor the late kit    at its RTL freeze, and the late kit ECO runs      eco`` of 2.0
               ECO.                                          again on the new frozen database.
-R6   medium   A gain port driven by the internal gain       That change was dropped. The port keeps its       ``tests/rls``
-              shows a mixed vector without ``gain_valid``   register and its release 1.1 behaviour.
-              after a restart in cycle 22 or 23.
-R7   low      The register that lambda would be read from   The specification names ``sample_lambda_q``,      ``+test=rls_lambda``
-              is not in the specification.                  which loads only at an accepted sample.           and the bench
-R8   low      The flop saving of the three-multiplier       The plan gives the breakdown (+47 operand bits,   this plan
+R6   medium   A gain port driven by the internal gain shows That change was dropped. The port keeps its       ``tests/rls``
+              a mixed vector without ``gain_valid`` after a register and its release 1.1 behaviour.
+              restart in cycle 22 or 23.
+R7   low      The register that lambda would be read from   The specification names ``sample_lambda_q``,      ``tests/rls_hold`` (fails
+              is not in the specification.                  which loads only at an accepted sample, and a     on lambda taken from the
+                                                            bound checker holds the engine's inputs for 14    applied settings)
+                                                            cycles.
+R8   low      The flop saving of the three-multiplier       The plan gives the breakdown (+47 operand bits,   ``doc/area_recovery.rst``
               change does not follow, and the products are  -65 partial-product bits per MAC) and says that
               not the same integers.                        only re and im are unchanged.
-R9   low      The rows of the area table do not sum to its  Each row is a synthesis of one change alone; the  this plan
+R9   low      The rows of the area table do not sum to its  Each row is a synthesis of one change alone; the  ``doc/area_recovery.rst``
               total, 2.0 mm2 is the requirements' figure,   plan says so, cites the requirements and states
               and 2.9 mm2 as placed stays above 2.6.        the result as placed.
-R10  low      Sections of the specification that change     The plan lists them, and the specification        the specification
-              are not named (scan chains, pipeline, gain    takes the new figures with release 2.0.
-              banks, floorplan, feed points, sinks).
-R11  low      The SRAM column bands shrink by 9.7 % with    The plan compares a trial layout's profile stage  ``make check-floorplan``
-              no profile stage area against them.           (29k um2) with the 44.5k um2 half-band.           and placement of 2.0
+R10  low      Sections of the specification that change are The plan lists them, and the specification takes  ``doc/plan.rst``
+              not named (scan chains, pipeline, gain banks, the new figures with release 2.0.
+              floorplan, feed points, sinks).
+R11  low      The SRAM column bands shrink by 9.7 % with no The plan compares a trial layout's profile stage  ``make check-floorplan``,
+              profile stage area against them.              (29k um2) with the 44.5k um2 half-band.           placement of 2.0
 ==== ======== ============================================= ================================================= ==========================

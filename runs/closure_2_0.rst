@@ -45,15 +45,15 @@ Clock tree
 The first full layout on the new outline (``make final``) met timing but not the tree targets. The project's clock
 tree check, run on the flow's own extraction, which reads the same as sign-off's:
 
-============================================================ ======== =========== =========== ========
-tree                                                          skew ns  branch means setup (flow) insertion
-============================================================ ======== =========== =========== ========
-timing-driven, buffers up to 450 um apart                     0.173    0.075       +0.240      2.47
-without regard to the data paths, 450 um                      0.172    0.075       +0.241      2.77
-timing-driven, 300 um                                         0.146    0.076       +0.057      2.83
-without regard to the data paths, 300 um                      0.156    0.064       +0.236      3.07
-the same with the repair stage's tail trim (kept)             0.133    0.064       +0.236      3.05
-============================================================ ======== =========== =========== ========
+================================================== ======== ============ ============ =========
+tree                                               skew ns  branch means setup (flow) insertion
+================================================== ======== ============ ============ =========
+timing-driven, buffers up to 450 um apart          0.173    0.075        +0.240       2.47
+without regard to the data paths, 450 um           0.172    0.075        +0.241       2.77
+timing-driven, 300 um                              0.146    0.076        +0.057       2.83
+without regard to the data paths, 300 um           0.156    0.064        +0.236       3.07
+the same with the repair stage's tail trim (kept)  0.133    0.064        +0.236       3.05
+================================================== ======== ============ ============ =========
 
 Targets: skew 0.15 ns, branch means 0.075 ns, insertion 3.75 ns. The timing-driven tree at 300 um made the SRAM
 launch registers (falling edge) its latest sinks and took 0.18 ns of setup from the SRAM paths.
