@@ -104,8 +104,27 @@ changes beyond the replacement     326 added, 18 resized, 0.21 %  326 added, 32 
 ================================== ============================== ==============================
 
 ``make eco-timing`` timed it at every corner and mode with the nominal and the late rules (slow func +0.129 ns
-nominal, +0.040 ns late; fast hold +0.100 ns), and ``make eco-equiv`` proved it equal to the frozen netlist. Its
-own sign-off run on the updated kit has not been made yet.
+nominal, +0.040 ns late; fast hold +0.100 ns), and ``make eco-equiv`` proved it equal to the frozen netlist.
+
+Sign-off's layout and timing groups on the updated kit (``signoff run signoff/rasbora_loc_eco.toml --only
+frozen,timing,electrical,placement,routing,antenna,grid,macros,size,equiv``, 11 minutes) passed:
+
+::
+
+   PASS  frozen       4 of 4 items passed, 215 s
+   PASS  slack        39 of 39 items passed, 251 s
+   PASS  corners      17 of 17 items passed, 252 s
+   PASS  routing      6 of 6 items passed, 674 s
+   SIGNOFF PARTIAL rasbora_loc_eco (not signed off): 16 passed; not run: lock, design, bench, coverage, mutants,
+   gatesim, rtl, structure, crossings, power, ir, drc, lvs, rebuilt, levels, goals, faults, record
+
+On that run's parasitics the ECO's project checks passed but one that needs a whole run: TopMetal2, clock slew at
+every corner and mode, the clock tree (skew 0.148 ns, branch means 0.070 ns, insertion 3.114 ns at slow on the late
+kit), scan shift, four-state, the change count (0.22 %) and the ECO timer table (every worst endpoint within 10 ps).
+The EM check could not run, because it reads the currents of the IR group, which the partial run left out. The
+ECO's views read back (``make eco-views check-eco-views``: 1419 pins, 16,956 port times, worst 9.1 ps at slow).
+
+The late kit costs the clock tree 15 ps of skew and 6 ps of branch means, which leaves 2 and 5 ps to the targets.
 
 Whole sign-off run
 ------------------
@@ -147,4 +166,4 @@ logic, SRAMs                       55.4, 0.45 mW    50.7, 0.45 mW
 wire length                        9.9 m            8.9 m
 ================================== ================ ================
 
-Not run yet: the ECO's whole sign-off run on the updated kit, its views, and a release run of one commit.
+Not run yet: the ECO's whole sign-off run on the updated kit, and a release run of one commit.
