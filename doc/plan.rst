@@ -318,6 +318,9 @@ least 0.45 ns of margin at the slow corner. The engine holds 5,510 ``sg13g2_a22o
 ``sg13g2_mux4_1`` cell, nearly all in the multiplier partial products, which the late kit update bans. These figures have no
 placement, clock tree or scan flops.
 
+With the three-multiplier products and without the copies of the taps and lambda (release 2.0), the engine
+synthesizes to 41,577 cells and 0.505 mm2 in the whole block's synthesis of commit 95f1e62.
+
 Data path
 ---------
 
