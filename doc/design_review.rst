@@ -87,11 +87,10 @@ F3   low      The README's picture shows straps and SRAMs   Picture of the route
               only: no unit or pin can be seen.             by unit, SRAMs outlined, pins drawn and a         ``make congestion-map``
                                                             legend; a congestion map of the global route.
 F4   medium   Cells grow 19 % and area 23 % from            Growth broken down by stage, class and unit       ``make growth``, closure
-              synthesis to placement, and no record says    (``make growth``). The shorter tree halved the    record
-              what was added.                               hold buffers on the output ports. The scan swap
-                                                            and the wire-length buffers on the bus and the
-                                                            SRAM-to-lane runs stay, since the data flow sets
-                                                            those distances.
+              synthesis to placement, and no record says    (``make growth``, ``make area-table``). The       record, area record of
+              what was added.                               shorter tree halved the hold buffers on the       release 1.1
+                                                            output ports. Release 2.0 drops the wire-length
+                                                            buffers, which routed slack did not need.
 F5   medium   Setup at +0.092 ns is thin, and no record     Worst endpoints grouped by class                  ``make path-classes``,
               says which class of path binds.               (``make path-classes``); the closure record names closure record
                                                             the binding class and the next fix.
