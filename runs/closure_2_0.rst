@@ -126,6 +126,13 @@ ECO's views read back (``make eco-views check-eco-views``: 1419 pins, 16,956 por
 
 The late kit costs the clock tree 15 ps of skew and 6 ps of branch means, which leaves 2 and 5 ps to the targets.
 
+A whole ``--record`` run of the ECO (``signoff run signoff/rasbora_loc_eco.toml --record -j 6``, started on commit
+``11594c5``) had passed 28 groups after 76 minutes, among them frozen, slack, clocks, lvs, ir, power, gatesim, rtl
+and mutants, when the session stopped it during drc. It wrote no verdict and no rows of ``runs/signoff.csv``, so it
+is run again. Its IR currents fed the ECO's EM check, which passed (``make check-em`` with the ECO's settings:
+Via3 and Via4 at 0.020 of 0.4 mA a cut), and its workload power was 204.0 mW (clock network 45.4, registers 101.5,
+logic 56.6, SRAMs 0.45 mW).
+
 Whole sign-off run
 ------------------
 
