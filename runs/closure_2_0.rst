@@ -126,12 +126,36 @@ ECO's views read back (``make eco-views check-eco-views``: 1419 pins, 16,956 por
 
 The late kit costs the clock tree 15 ps of skew and 6 ps of branch means, which leaves 2 and 5 ps to the targets.
 
-A whole ``--record`` run of the ECO (``signoff run signoff/rasbora_loc_eco.toml --record -j 6``, started on commit
-``11594c5``) had passed 28 groups after 76 minutes, among them frozen, slack, clocks, lvs, ir, power, gatesim, rtl
-and mutants, when the session stopped it during drc. It wrote no verdict and no rows of ``runs/signoff.csv``, so it
-is run again. Its IR currents fed the ECO's EM check, which passed (``make check-em`` with the ECO's settings:
-Via3 and Via4 at 0.020 of 0.4 mA a cut), and its workload power was 204.0 mW (clock network 45.4, registers 101.5,
-logic 56.6, SRAMs 0.45 mW).
+Whole sign-off run of the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/rasbora_loc_eco.toml --record -j 6`` on commit ``6581c82`` (``eco.def`` checksum
+``a5a99c0c``), with the kit's extra DRC rules, took 81 minutes and rewrote every row of ``rasbora_loc_eco`` in
+``runs/signoff.csv``:
+
+::
+
+   PASS  frozen       4 of 4 items passed, 873 s
+   PASS  slack        39 of 39 items passed, 2516 s
+   PASS  power        4 of 4 items passed, 2587 s
+   PASS  lvs          10 of 10 items passed, 2964 s
+   PASS  clocks       16 of 16 items passed, 3429 s
+   PASS  gatesim      22 of 22 items passed, 3791 s
+   PASS  ir           2 of 2 items passed, 4387 s
+   PASS  drc          3 of 3 items passed, 4855 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: synth_cells=1.4376e+05 die_area_um2=4.6189e+06 cell_area_um2=2.4911e+06 power_mw=203.98
+            setup_slack_ns=0.041116 hold_slack_ns=0.1006 eco_cells_changed=71044
+   SIGNOFF PASS rasbora_loc_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+On the late kit the worst setup at slow is +0.041 ns and the worst hold at fast +0.101 ns, scan shift +4.801 ns
+setup. The drop is 0.27 % on VDD (3.29 mV) and 0.17 % on VSS (2.01 mV), and the power at the workload 204.0 mW
+(sign-off's split: clock 45.7, sequential 101.5, combinational 56.3, SRAMs 0.45 mW). The frozen check counted
+47,402 cells added, 23,610 removed, 32 resized and 14 moved, with pins, pin order, outline and clock tree unchanged.
+An earlier start of the same run, on commit ``11594c5``, was stopped during drc after 28 passed groups and wrote
+nothing.
 
 Whole sign-off run
 ------------------
@@ -173,4 +197,4 @@ logic, SRAMs                       55.4, 0.45 mW    50.7, 0.45 mW
 wire length                        9.9 m            8.9 m
 ================================== ================ ================
 
-Not run yet: the ECO's whole sign-off run on the updated kit, and a release run of one commit.
+Not run yet in this record: a release run of one commit (``runs/release_2_0.rst``).

@@ -25,6 +25,7 @@ Date         Commit     Stage        WNS ns  TNS ns    Hold ns   Overflow   DRC 
 2026-12-25   348b48c    timing [10]  +0.240  0         +0.092    none [3]   n/a       2.317 cells  closure_2_0.rst
 2026-12-25   f0a289c    sign-off     +0.236  0         +0.101    none [3]   0 [4]     2.315 cells  closure_2_0.rst
 2026-12-25   2221848    late ECO     +0.040  0         +0.100    none [6]   0 [7]     n/a          closure_2_0.rst
+2026-12-25   6581c82    ECO sign-off +0.041  0         +0.101    none [6]   0 [4]     2.491 cells  closure_2_0.rst
 ============ ========== ============ ======= ========= ========= ========== ========= ============ =====================
 
 [1] Run 8 of the placement record, ideal clocks. [2] Congestion estimate of the placer, no global route.
@@ -38,8 +39,8 @@ target.
 [8] Run 8 of the clock tree attempts; the attempts before it are in the same record. [9] Router DRC; slack from
 the router's extraction with the sign-off corners' rules.
 
-``signoff.csv`` beside this file is written by the sign-off command's ``--record`` option in ``make signoff``. The
-rows of the frozen layout (``rasbora_loc``) come from the whole run on a clean checkout of commit ``5a546c1``
-(record ``signoff_closure.rst``), and the release run of ``767f827`` read the same figures. The rows of the late kit
-ECO (``rasbora_loc_eco``) come from one whole run with ``--record`` on the ECO of commit ``149bd35`` (record
-``release_1_1.rst``). A release run compares the figures with the file and does not write it.
+``signoff.csv`` beside this file is written by the sign-off command's ``--record`` option. The rows of the frozen
+layout (``rasbora_loc``) come from the whole run with ``--record`` on commit ``f0a289c``, and those of the late kit
+ECO (``rasbora_loc_eco``) from the whole run with ``--record`` on commit ``6581c82`` (both in record
+``closure_2_0.rst``). Release 1.1's rows are the file as it stands at commit ``149bd35``. A release run compares the
+figures with the file and does not write it.

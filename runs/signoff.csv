@@ -18,17 +18,17 @@ rasbora_loc,wire_length_um,8.90313e+06
 rasbora_loc_eco,bench_cycles_per_sample,16
 rasbora_loc_eco,bench_latency_cycles,11
 rasbora_loc_eco,bench_update_cycles,24
-rasbora_loc_eco,cell_area_um2,2.90735e+06
-rasbora_loc_eco,core_area_um2,4.96315e+06
-rasbora_loc_eco,die_area_um2,5.1638e+06
-rasbora_loc_eco,eco_cells_changed,69943
-rasbora_loc_eco,excepted_endpoints,4624
+rasbora_loc_eco,cell_area_um2,2.49113e+06
+rasbora_loc_eco,core_area_um2,4.42917e+06
+rasbora_loc_eco,die_area_um2,4.61885e+06
+rasbora_loc_eco,eco_cells_changed,71044
+rasbora_loc_eco,excepted_endpoints,4018
 rasbora_loc_eco,exceptions,20
-rasbora_loc_eco,hold_slack_ns,0.100772
+rasbora_loc_eco,hold_slack_ns,0.100595
 rasbora_loc_eco,max_delays_ns,66.25
 rasbora_loc_eco,period_ns,6.25
-rasbora_loc_eco,power_mw,258.69
-rasbora_loc_eco,setup_slack_ns,0.042221
-rasbora_loc_eco,synth_cells,158078
-rasbora_loc_eco,timed_endpoints,80424
-rasbora_loc_eco,wire_length_um,1.0458e+07
+rasbora_loc_eco,power_mw,203.979
+rasbora_loc_eco,setup_slack_ns,0.041116
+rasbora_loc_eco,synth_cells,143757
+rasbora_loc_eco,timed_endpoints,65456
+rasbora_loc_eco,wire_length_um,9.43587e+06
