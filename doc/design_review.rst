@@ -105,13 +105,15 @@ E2   medium   The ECO's timer read +0.041 ns of setup at    The ECO and the late
               slow where sign-off read +0.136 ns, and the   with OpenROAD's extractor, the one that sign-off  ECO record
               ECO's repair decided on it.                   runs. The router's own extraction read 0.1 to
                                                             0.3 fF more on every short net.
-E3   low      A release of over 10,000 cells leaves out     Each handed-over DEF passed the extra rules in a  release 1.1 record,
-              the kit's extra DRC rules, and no run checks  whole sign-off run (closure run, ECO recording    ``make density-report``
-              density.                                      run). The integration notes state that the
-                                                            block carries no fill and what the chip's fill
-                                                            must leave clear.
-E4   low      The ECO's rows of the sign-off record mixed   One whole recording run of the ECO that release   release 1.1 record
-              two builds of the ECO.                        1.1 hands over wrote them.
+E3   low      A release of over 10,000 cells leaves out     Each handed-over DEF passed the extra rules in a  release 1.1 and 2.0
+              the kit's extra DRC rules, and no run checks  whole sign-off run (closure run, ECO recording    records, ``make
+              density.                                      run; for release 2.0 both recording runs). The    density-report``
+                                                            integration notes state that the block carries
+                                                            no fill and what the chip's fill must leave
+                                                            clear.
+E4   low      The ECO's rows of the sign-off record mixed   One whole recording run of the ECO that the       release 1.1 and 2.0
+              two builds of the ECO.                        release hands over wrote them (1.1, and 2.0 on    records
+                                                            commit 6581c82 before its release run).
 E5   low      The first paragraph credited the review to    The paragraph says what was done.                 this document
               engineers who do not exist.
 R1   medium   The plan turns three register hops into one   Each path stays single-cycle and is timed as      Trial timing (closure
