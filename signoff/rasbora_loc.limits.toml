@@ -86,7 +86,8 @@ max = 14.0
 figure = "bench_update_cycles"
 max = 32.0
 
-# outline fixed at RTL freeze: 62 % starting utilization at 1.6:1, core 2817.60 x 1761.48 um with a 20 um margin
+# outline of release 2.0, which the chip's floorplan takes: 62 % starting utilization at 1.6:1 of the recovered
+# netlist, core 2663.04 x 1663.20 um, die 2703.36 x 1708.56 um
 [[goal]]
 figure = "die_area_um2"
-max = 5163900.0
+max = 4618900.0
