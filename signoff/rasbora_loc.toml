@@ -1,7 +1,11 @@
 # Rasbora-LOC, implementation side of the sign-off configuration
 include = ["signoff/rasbora_loc.limits.toml", "signoff/rasbora_loc_sources.toml"]
 design = "design.json"
-patience = 4
+# patience multiplies every tool's time-out; the RTL comparison's proof gets 120 s for each unit. Its proof of
+# this netlist needs 735 s on one core, and 726 s and 743 s beside a release run's load, so at the 4 of releases
+# 1.0 to 2.0 it never ended. 40 gives it 4800 s: it ends in about a sixth of that here, with room for a slower
+# machine (runs/rtl_proof_2_0_1.rst).
+patience = 40
 
 [files]
 synth = "build/rasbora_loc/synth.v"
