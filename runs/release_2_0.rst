@@ -52,8 +52,11 @@ Clock tree              PASS    slow: insertion 3.046 ns, skew 0.133 ns, branch 
 Scan shift              PASS    17 chains, 14,802 of 14,802 scan flip-flops, every bit of 96 arrived
 Four-state              PASS    no control output unknown after reset
 Late kit timing         PASS    no negative slack on the frozen layout under the late rules in 12 sessions;
-                                slow, functional: setup +0.129 ns nominal, +0.040 ns late
+                                slow, functional: setup +0.236 ns nominal, +0.201 ns late [1]
 ======================= ======= ==============================================================================
+
+[1] Corrected after the release: this row first gave the ECO's figures of ``make eco-timing`` (+0.129 and +0.040
+ns). The run's log gives +0.236 and +0.201 ns for the frozen layout.
 
 Before the ECO's sign-off run, ``make eco-timing`` found no negative slack under the late rules, and ``make
 eco-equiv`` proved ``eco.v`` equal to ``final.v`` (strict mode, scan_en held at 0, the twelve SRAMs compared at

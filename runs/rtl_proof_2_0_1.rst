@@ -84,17 +84,18 @@ all 8 in every run (none is in ``points.txt``). They differed only on the slower
 * The RTL holds registers that are equal in every state that reset leads to: the operand schedule gives units 1 and
   2 of the RLS engine the same valid and clear slots (``clear[1]`` and ``clear[2]``, ``mac_valid[1]`` and
   ``mac_valid[2]``, and behind them the ``op_`` and ``pp_`` control registers of multiply-accumulate units 1 and 2),
-  and the gain distribution keeps north and south copies of its operation registers. Yosys's ``opt_merge
-  -share_all`` on the flattened RTL folds units 1 and 2's registers and the south copies into one each (run on this
-  machine). Synthesis keeps every register under its name (``set_keep_registers``), which the check's pairing needs.
-  From a random start state in which two such copies differ, a state that reset never gives, a reading that folded
-  them follows only one copy.
+  and the gain distribution keeps north and south copies of its operation registers for the layout. Yosys's
+  ``opt_merge -share_all`` on the flattened RTL folds each such pair into one register (run on this machine), while
+  synthesis keeps every register under its name (``set_keep_registers``), which the check's pairing needs.
 * ``recip_input[9:0]`` are never read: the reciprocal shifts its input right by 10 bits or more, so synthesis removed
-  the 10 registers, and the check notes them as having no partner. They take no part in any difference.
+  the 10 registers, and the check notes them as having no partner. Nothing reads them, so they take no part in any
+  difference.
 
-This explains the registers of unit 2 but not those of unit 0, whose slots differ from those of units 1 and 2. The
-cause on the slower machine is therefore not shown in full. What the record does show is that the differences belong
-to the third reading and not to the netlist, and that this machine's runs never needed a third reading.
+The 8 registers lie on the RLS engine's control path, but the folding does not explain them: unit 0's registers
+have other slots than units 1 and 2 and fold with nothing, and the gain distribution's copies fold as well but were
+not reported. The mechanism of the third reading's differences was therefore not found. What the record shows is
+that the netlist takes these registers' next states as the RTL does, that the proof settles all 8, and that no run
+on this machine took a third reading.
 
 The fix: patience from the measured proof time
 ----------------------------------------------
@@ -111,14 +112,16 @@ again):
 * products that the proof settles: each multiplier written as its rows and an explicit carry-save tree of full
   adders, which synthesis keeps as written and the reading builds alike, with one final adder. That would take most
   of the 1413 points and most of the 735 s away, at the cost of synthesis's own choice of rows or digits.
-* one register for each set of equal registers in the RLS engine's schedule (units 1 and 2), so that no reading can
-  fold copies that the netlist keeps; the gain distribution's north and south copies are there for the layout.
+* one register for each set of equal registers in the RLS engine's schedule (units 1 and 2), so that a reading that
+  folds equal registers meets the netlist's registers one for one; the gain distribution's north and south copies
+  are there for the layout.
 * ``recip_input`` and the reciprocal's input 34 bits wide, without the 10 bits that nothing reads.
 
 Runs of the fix
 ---------------
 
-``signoff run signoff/rasbora_loc.toml --only rtl --out build/rtl19_loaded`` with ``patience = 40``, twice, each
+``signoff run signoff/rasbora_loc.toml --only rtl`` with ``patience = 40``, twice (``--out build/rtl19_loaded`` and
+``build/rtl19_loaded2``), each
 beside a run of every other check of the same configuration (``--only`` all but ``rtl``, ``-j 5``, its own
 ``--out``), so that six sign-off jobs ran at once as in a release run (the DRC decks, the LVS, the benches and the
 mutants):
@@ -134,15 +137,21 @@ Run         Load beside it                   Second round Share of the   Whole c
             (load average 5.2, at most 7.4)  with result                              random runs, 0 differences
 =========== ================================ ============ ============== ============ ==================================
 
+In the release run of 2.0.1 (``c8c07bf``, ``runs/release_2_0_1.rst``), beside the whole sign-off run, the proof of
+the frozen layout ran 746 s (queued 9 minutes for a free job) and that of the ECO 762 s, 15.5 % and 15.9 % of the
+time-out; 1413 and 1412 points rested on random runs, with no difference, and both checks passed (3203 s and
+3464 s).
+
 The proof thus ends with its result in about a sixth of its time-out, and the time of its second round hardly depends
 on the load (one core; 735 s with nothing else running, 726 s and 743 s beside six jobs). The first round and the
 pairing took 2 to 3 minutes, the random runs 5. No register differs, and the 8 registers of the slower machine are
-proved. The release run of 2.0.1 (``runs/release_2_0_1.rst``) repeats the check in both configurations.
+proved.
 
 Open:
 
 * 1413 points (every one a product bit) rest on random runs, as above; the structural change that would settle
   them is weighed above and not made in 2.0.1.
-* Why the slower machine's third reading found the registers of unit 0 different was not reproduced.
+* Why the slower machine's third reading found the 8 registers different was not found, and whether a slower machine
+  still takes a third reading once the proof ends in time was not tried.
 * A time-out of 4800 s applies to every tool of the sign-off run, so a tool that hangs is stopped only after 80
   minutes.

@@ -28,6 +28,8 @@ Date         Commit     Stage        WNS ns  TNS ns    Hold ns   Overflow   DRC 
 2026-12-25   6581c82    ECO sign-off +0.041  0         +0.101    none [6]   0 [4]     2.491 cells  closure_2_0.rst
 2026-12-25   ae7c24a    sign-off     +0.236  0         +0.101    none [3]   0 [4]     2.315 cells  release_2_0.rst
 2026-12-25   ae7c24a    ECO sign-off +0.041  0         +0.101    none [6]   0 [4]     2.491 cells  release_2_0.rst
+2026-12-26   c8c07bf    sign-off     +0.236  0         +0.101    none [3]   0 [4]     2.315 cells  release_2_0_1.rst
+2026-12-26   c8c07bf    ECO sign-off +0.041  0         +0.101    none [6]   0 [4]     2.491 cells  release_2_0_1.rst
 ============ ========== ============ ======= ========= ========= ========== ========= ============ =====================
 
 [1] Run 8 of the placement record, ideal clocks. [2] Congestion estimate of the placer, no global route.
