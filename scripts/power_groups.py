@@ -59,4 +59,5 @@ def main():
     print(f"power_groups: PASS {1e3 * total:.2f} mW")
 
 
-main()
+if __name__ == "__main__":
+    main()
