@@ -32,6 +32,7 @@ SIGNOFF_CORNER_fast := fast_1p32V_m40C
 
 .PHONY: late-kit count-banned check-tm2 check-em check-clock-slew check-clock-tree check-scan check-xprop
 .PHONY: check-late-kit-timing check-views check-eco-views checks growth area-table path-classes density-report power-groups
+.PHONY: power-table
 .PHONY: checks-test test-scan test-xprop
 
 checks: check-tm2 check-em check-clock-slew check-clock-tree check-scan check-xprop check-late-kit-timing
@@ -152,7 +153,7 @@ check-eco-views: eco-views
 	$(call check_views,$(ECO_VIEWS),$(ECO_REPORTS)/views,$(LATE_TECH_LEF))
 
 # Tests of the checks on inputs with known faults
-CHECK_TESTS := bench_status power_groups late_kit tm2 em clock_slew late_kit_timing clock_tree cut_resistance supply_sources growth integration_tables views eco_changes \
+CHECK_TESTS := bench_status power_groups power_table late_kit tm2 em clock_slew late_kit_timing clock_tree cut_resistance supply_sources growth integration_tables views eco_changes \
   metal_density timer_table area_table rls_hold
 
 # $(1) command that must fail, $(2) logs, $(3) expected message
@@ -247,3 +248,18 @@ power-groups:
 	python3 scripts/power_groups.py $(SIGNOFF_OUT)/power/instances.tsv > $(CHECKS)/power_groups.rpt \
 	  || { cat $(CHECKS)/power_groups.rpt; exit 1; }
 	cat $(CHECKS)/power_groups.rpt
+
+# Power of a sign-off run by unit and group, with the flops' changes and clock gates
+# POWER_RUN is the sign-off folder whose power, activity and netlist are read, and POWER_COMPARE names instance
+# tables of other runs of the same netlist (LABEL=FILE) for the tables by group and unit.
+POWER_RUN ?= $(SIGNOFF_OUT)
+POWER_COMPARE ?=
+
+power-table:
+	mkdir -p $(CHECKS)
+	python3 scripts/power_table.py --instances $(POWER_RUN)/power/instances.tsv \
+	  --activity $(POWER_RUN)/activity/activity.tcl --netlist $(POWER_RUN)/layout/final.v \
+	  --lef $(CELL_LEF) --lef $(SRAM_LEF) $(foreach run,$(POWER_COMPARE),--compare $(run)) \
+	  > $(CHECKS)/power_table.rpt || { cat $(CHECKS)/power_table.rpt; exit 1; }
+	cat $(CHECKS)/power_table.rpt
+

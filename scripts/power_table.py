@@ -1,0 +1,592 @@
+#!/usr/bin/env python3
+"""Power of the final layout by unit and group, with the registers' load activity and clock gating"""
+
+import argparse
+import ast
+import collections
+import json
+import math
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import cell_growth  # noqa: E402
+import power_groups  # noqa: E402
+
+
+def fail(message):
+    print(f"power_table: FAIL {message}")
+    sys.exit(1)
+
+
+cell_growth.fail = fail
+power_groups.fail = fail
+
+GROUPS = ["clock network", "registers", "combinational", "SRAMs"]
+CLOCK_TREE = "clock tree"
+UNATTRIBUTED = "ports, no unit"
+PHYSICAL = re.compile(r"sg13g2_(fill|decap|antenna)")
+CLOCK_PINS = ("CLK", "GATE_N", "GATE", "A_CLK")
+IDLE_SHARES = (0.01, 0.10)
+
+
+# Units
+# The patterns are the layout picture's, first match wins, so the table and the picture agree. The RLS engine is
+# split from the reference taps and the gain distribution, which the picture draws in one colour.
+def read_units(path):
+    try:
+        tree = ast.parse(open(path).read())
+    except (OSError, SyntaxError) as error:
+        fail(f"cannot read the units of {path}: {error}")
+    for node in tree.body:
+        if isinstance(node, ast.Assign) and [target.id for target in node.targets
+                                             if isinstance(target, ast.Name)] == ["UNITS"]:
+            units = []
+            for label, colour, code, pattern in ast.literal_eval(node.value):
+                if label.startswith("RLS engine"):
+                    units.append(("RLS engine", re.compile(r"u_rls_engine\.|u_gate_rls\.")))
+                    units.append(("reference taps and gain distribution", re.compile(pattern)))
+                else:
+                    units.append((label, re.compile(pattern)))
+            return units
+    fail(f"no UNITS table in {path}")
+
+
+# Instance table of a power run
+def read_instances(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    if len(lines) < 2 or lines[0].split("\t") != ["instance", "cell", "internal_w", "switching_w", "leakage_w",
+                                                  "total_w"]:
+        fail(f"{path} has no instance table")
+    instances = {}
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        if len(fields) != 6:
+            fail(f"{path} line {number} has {len(fields)} fields")
+        try:
+            values = [float(field) for field in fields[2:]]
+        except ValueError:
+            fail(f"{path} line {number} unreadable: {line[:80]}")
+        if not all(math.isfinite(value) for value in values):
+            fail(f"{path} line {number} is not a number: {line[:80]}")
+        instances[fields[0]] = (fields[1], *values)
+    return instances
+
+
+# Activity of the simulation: toggles per second and share of time at 1, for each pin and port
+def read_activity(path):
+    entry = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
+    activity = {}
+    try:
+        with open(path) as text:
+            for number, line in enumerate(text, start=1):
+                if not line.startswith("set "):
+                    continue
+                match = entry.match(line.rstrip("\n"))
+                if not match:
+                    fail(f"{path} line {number} unreadable: {line[:80]}")
+                try:
+                    activity[re.sub(r"\\(.)", r"\1", match.group(1))] = (float(match.group(2)),
+                                                                          float(match.group(3)))
+                except ValueError:
+                    fail(f"{path} line {number} unreadable: {line[:80]}")
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    if not activity:
+        fail(f"no activity in {path}")
+    return activity
+
+
+# Final netlist: master, pins and nets of each instance, and the ports
+def read_netlist(path, masters):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    header = re.compile(r"^\s*(\S+)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\((.*)\)\s*$", re.S)
+    connection = re.compile(r"\.(\w+)\(\s*(\{[^}]*\}|[^()]*?)\s*\)")
+    instances = {}
+    inputs = set()
+    for statement in text.split(";"):
+        words = statement.split(None, 1)
+        if not words:
+            continue
+        if words[0] == "input":
+            declaration = words[1].split()
+            bits = re.match(r"\[(\d+):(\d+)\]", declaration[0]) if len(declaration) > 1 else None
+            if bits:
+                high, low = int(bits.group(1)), int(bits.group(2))
+                inputs.update(f"{declaration[1]}[{bit}]" for bit in range(min(high, low), max(high, low) + 1))
+            else:
+                inputs.add(declaration[0])
+            continue
+        if words[0] not in masters:
+            continue
+        match = header.match(statement)
+        if not match:
+            fail(f"{path}: cannot read the instance {statement.strip()[:80]}")
+        pins = []
+        for pin, nets in connection.findall(match.group(3)):
+            for net in nets.strip("{}").split(","):
+                net = net.strip().lstrip("\\").strip()
+                if net and "'" not in net:
+                    pins.append((pin, net))
+        instances[match.group(2).lstrip("\\")] = (match.group(1), pins)
+    if not instances:
+        fail(f"no cell instance in {path}")
+    return instances, inputs
+
+
+class Design:
+    def __init__(self, netlist, inputs, masters, units):
+        self.netlist = netlist
+        self.inputs = inputs
+        self.masters = masters
+        self.units = units
+        self.drivers = {}
+        self.loads = collections.defaultdict(list)
+        for name, (master, pins) in netlist.items():
+            directions = masters[master]["pins"]
+            for pin, net in pins:
+                direction = directions.get(pin, directions.get(f"{pin}[0]", "INPUT"))
+                if direction == "OUTPUT":
+                    self.drivers[net] = (name, pin)
+                else:
+                    self.loads[net].append((name, pin))
+        self.unit_memo = {}
+
+    def pin_net(self, name, wanted):
+        for pin, net in self.netlist[name][1]:
+            if pin == wanted:
+                return net
+        return None
+
+    def input_nets(self, name):
+        directions = self.masters[self.netlist[name][0]]["pins"]
+        return [net for pin, net in self.netlist[name][1]
+                if directions.get(pin, directions.get(f"{pin}[0]", "INPUT")) != "OUTPUT"]
+
+    def named_unit(self, name):
+        for label, pattern in self.units:
+            if pattern.match(name):
+                return label
+        return None
+
+    # A cell that the layout added takes the unit of the cell that drives it, through other added cells; one driven
+    # from a port, or with no input, takes the unit of its loads when they share one.
+    def unit(self, name):
+        if name in self.unit_memo:
+            return self.unit_memo[name]
+        unit = self.named_unit(name)
+        if unit is None and name in self.netlist:
+            self.unit_memo[name] = None
+            for net in self.input_nets(name):
+                driver = self.drivers.get(net)
+                if driver:
+                    unit = self.unit(driver[0])
+                if unit:
+                    break
+            if unit is None:
+                found = {self.unit(load) for net in self.output_nets(name) for load, pin in self.loads[net]}
+                found.discard(None)
+                if len(found) == 1:
+                    unit = found.pop()
+        self.unit_memo[name] = unit
+        return unit
+
+    def output_nets(self, name):
+        directions = self.masters[self.netlist[name][0]]["pins"]
+        return [net for pin, net in self.netlist[name][1] if directions.get(pin) == "OUTPUT"]
+
+    # Value of a net tied to a constant through buffers and inverters, None for a live net
+    def constant(self, net):
+        inverted = 0
+        for step in range(100):
+            driver = self.drivers.get(net)
+            if driver is None:
+                return None
+            master = self.netlist[driver[0]][0]
+            if master == "sg13g2_tiehi":
+                return 1 ^ inverted
+            if master == "sg13g2_tielo":
+                return inverted
+            if re.match(r"sg13g2_inv_\d+$", master):
+                inverted ^= 1
+            elif not re.match(r"sg13g2_buf_\d+$", master):
+                return None
+            net = self.pin_net(driver[0], "A")
+        return None
+
+    # Clock path of a clock pin back to its port: the buffers and inverters on it, and the nearest clock gate
+    def clock_path(self, net):
+        path = []
+        gate = None
+        for step in range(200):
+            driver = self.drivers.get(net)
+            if driver is None:
+                return (net if net in self.inputs else None), gate, path
+            name = driver[0]
+            master = self.netlist[name][0]
+            if "lgcp" in master:
+                gate = gate or name
+                path.append(name)
+                net = self.pin_net(name, "CLK")
+            elif re.match(r"sg13g2_(buf|inv)_\d+$", master):
+                path.append(name)
+                net = self.pin_net(name, "A")
+            else:
+                return None, gate, path
+        return None, gate, path
+
+
+def clock_pin(master, pins):
+    names = {pin for pin, net in pins}
+    if "lgcp" in master:
+        return "CLK" if "CLK" in names else None
+    return next((pin for pin in CLOCK_PINS if pin in names), None)
+
+
+def fit_clock_energy(samples):
+    """Least squares of internal power on clock cycles and data changes per second, through the origin"""
+    sxx = sum(cycles * cycles for cycles, changes, power in samples)
+    sxy = sum(cycles * changes for cycles, changes, power in samples)
+    syy = sum(changes * changes for cycles, changes, power in samples)
+    sxp = sum(cycles * power for cycles, changes, power in samples)
+    syp = sum(changes * power for cycles, changes, power in samples)
+    determinant = sxx * syy - sxy * sxy
+    if len(samples) < 10 or determinant <= 0.0:
+        return None
+    clock = (sxp * syy - syp * sxy) / determinant
+    data = (syp * sxx - sxp * sxy) / determinant
+    residual = math.sqrt(sum((power - clock * cycles - data * changes) ** 2 for cycles, changes, power in samples)
+                         / len(samples))
+    return clock, data, residual
+
+
+def activity_row(label, values):
+    return [label, f"{values['bits']:.0f}", f"{values['ring']:.0f}", f"{values['enable']:.0f}",
+            f"{values['changes'] / values['bits']:.3f}", f"{values['idle1']:.0f}", f"{values['idle10']:.0f}",
+            f"{values['gated']:.0f}", f"{values['live']:.0f}"]
+
+
+def pin_row(label, values):
+    return [label, mw(values["internal"]), mw(values["pins"]), mw(values["enable10"]), mw(values["plain10"]),
+            mw(values["bound"]), mw(values["leaf bound"])]
+
+
+def table(headers, rows, widths):
+    lines = [" ".join(f"{text:<{width}}" if index == 0 else f"{text:>{width}}"
+                      for index, (text, width) in enumerate(zip(headers, widths)))]
+    lines.append("-" * (sum(widths) + len(widths) - 1))
+    for row in rows:
+        if row is None:
+            lines.append(lines[1])
+            continue
+        lines.append(" ".join(f"{text:<{width}}" if index == 0 else f"{text:>{width}}"
+                              for index, (text, width) in enumerate(zip(row, widths))))
+    return "\n".join(lines)
+
+
+def mw(watts):
+    return f"{1e3 * watts:.2f}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.error = lambda message: fail(message)
+    parser.add_argument("--instances", required=True, help="instance power table of the main run")
+    parser.add_argument("--activity", required=True, help="activity of the main run, per pin")
+    parser.add_argument("--netlist", required=True, help="final netlist")
+    parser.add_argument("--lef", action="append", required=True, help="cell or macro LEF, repeated")
+    parser.add_argument("--units", default="flow/picture.py", help="file with the picture's UNITS table")
+    parser.add_argument("--design", default="design.json", help="clock ports and periods")
+    parser.add_argument("--label", default="workload", help="name of the main run")
+    parser.add_argument("--compare", action="append", default=[], metavar="LABEL=TABLE",
+                        help="instance power table of another run of the same netlist, repeated")
+    args = parser.parse_args()
+
+    try:
+        clocks = {clock["port"]: 1e9 / clock["period_ns"] for clock in json.load(open(args.design))["clocks"]}
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        fail(f"cannot read the clocks of {args.design}: {error}")
+    units = read_units(args.units)
+    masters = cell_growth.read_lef(args.lef)
+    runs = [(args.label, read_instances(args.instances))]
+    for item in args.compare:
+        label, separator, path = item.partition("=")
+        if not separator:
+            fail(f"--compare wants LABEL=TABLE, got {item}")
+        runs.append((label, read_instances(path)))
+    activity = read_activity(args.activity)
+    netlist, inputs = read_netlist(args.netlist, masters)
+    design = Design(netlist, inputs, masters, units)
+    instances = runs[0][1]
+    print(f"read {len(instances)} instances, {len(activity)} pin activities, {len(netlist)} netlist cells",
+          file=sys.stderr)
+
+    # Every instance in the netlist, but the physical cells, which the netlist leaves out
+    missing = [name for name, values in instances.items()
+               if name not in netlist and not PHYSICAL.match(values[0])]
+    if missing:
+        fail(f"{len(missing)} instances of {args.instances} are not in {args.netlist}, such as {missing[0]}")
+    for label, table_instances in runs[1:]:
+        if set(table_instances) != set(instances):
+            fail(f"the {label} table holds other instances than the {args.label} table")
+
+    # Clock sinks and the buffers above them
+    sinks = {}
+    buffer_units = collections.defaultdict(collections.Counter)
+    leaf_sinks = collections.Counter()
+    below_gate = set()
+    unrooted = []
+    for name, (master, pins) in netlist.items():
+        group = power_groups.group_of(name, master)
+        if group not in ("registers", "SRAMs") and "lgcp" not in master:
+            continue
+        pin = clock_pin(master, pins)
+        if pin is None:
+            continue
+        root, gate, path = design.clock_path(design.pin_net(name, pin))
+        if root not in clocks:
+            unrooted.append(name)
+            continue
+        unit = design.unit(name) or UNATTRIBUTED
+        leaf = path[0] if path and path[0].startswith(("clkbuf_", "clkload_")) else None
+        sinks[name] = (root, gate, unit, leaf)
+        if leaf:
+            leaf_sinks[leaf] += 1
+        below = gate is not None
+        for step in path:
+            if step == gate:
+                below = False
+            if step.startswith(("clkbuf_", "clkload_")):
+                buffer_units[step][unit] += 1
+                if below:
+                    below_gate.add(step)
+    if unrooted:
+        fail(f"{len(unrooted)} clock pins reach no clock port, such as {unrooted[0]}")
+
+    # Unit and group of every instance
+    def row_of(name, master):
+        group = power_groups.group_of(name, master)
+        if group == "clock network" and "lgcp" not in master:
+            return CLOCK_TREE, group
+        if name not in netlist:
+            return UNATTRIBUTED, group
+        return design.unit(name) or UNATTRIBUTED, group
+
+    rows = [label for label, pattern in units] + [UNATTRIBUTED, CLOCK_TREE]
+    places = {name: row_of(name, values[0]) for name, values in instances.items()}
+    totals = []
+    for label, table_instances in runs:
+        power = collections.defaultdict(float)
+        for name, values in table_instances.items():
+            power[places[name]] += values[4]
+        totals.append(power)
+
+    # Clock buffers whose every sink lies in one unit go with that unit
+    owned = collections.defaultdict(float)
+    shared_leaf = 0.0
+    for name, counts in buffer_units.items():
+        power = instances[name][4]
+        if len(counts) == 1:
+            owned[next(iter(counts))] += power
+        elif name.startswith("clkbuf_leaf"):
+            shared_leaf += power
+
+    # Clock tree by level
+    levels = collections.defaultdict(lambda: [0, 0.0])
+    for name, values in instances.items():
+        if places[name][0] != CLOCK_TREE:
+            continue
+        if name in leaf_sinks:
+            level = "leaf buffers, driving the sinks"
+        elif name in below_gate:
+            level = "buffers between a gate and its leaves"
+        else:
+            level = "trunk from the port to the gates and leaves"
+        levels[level][0] += 1
+        levels[level][1] += values[4]
+
+    # Power by unit and group
+    main_power = totals[0]
+    grand = sum(values[4] for values in instances.values())
+    if grand <= 0.0:
+        fail("total power is zero")
+    lines = []
+    for row in rows:
+        values = [main_power[(row, group)] for group in GROUPS]
+        total = sum(values)
+        with_tree = total + owned[row] if row != CLOCK_TREE else total - sum(owned.values())
+        lines.append([row] + [mw(value) for value in values] + [mw(total), f"{100 * total / grand:.1f}",
+                                                                  mw(with_tree), f"{100 * with_tree / grand:.1f}"])
+    lines.append(None)
+    lines.append(["all"] + [mw(sum(main_power[(row, group)] for row in rows)) for group in GROUPS]
+                 + [mw(grand), "100.0", mw(grand), "100.0"])
+    print(f"Power at the {args.label} by unit and group, mW (typical corner)\n")
+    print(table(["unit", "clock", "registers", "logic", "SRAMs", "total", "%", "with tree", "%"], lines,
+                [38, 8, 9, 8, 7, 8, 5, 9, 5]))
+    print(f"\n'with tree' adds to a unit the clock buffers whose every sink is in it, and leaves the shared trunk "
+          f"on the\nclock tree's line. Leaf buffers with sinks in several units: {mw(shared_leaf)} mW, left on "
+          f"that line.")
+
+    tree_rows = [[level, f"{count}", mw(power)] for level, (count, power) in sorted(levels.items())]
+    print(f"\nClock tree at the {args.label} by level\n")
+    print(table(["level", "buffers", "mW"], tree_rows, [46, 8, 8]))
+
+    # Combinational logic of synthesis and buffers of the layout
+    logic_rows = []
+    for row in rows[:-1]:
+        cells = [name for name, place in places.items() if place == (row, "combinational")]
+        added = sum(instances[name][4] for name in cells if design.named_unit(name) is None)
+        logic_rows.append([row, mw(sum(instances[name][4] for name in cells) - added), mw(added)])
+    print(f"\nCombinational logic at the {args.label} by unit, mW: cells of synthesis and cells that the layout "
+          f"added\n")
+    print(table(["unit", "synthesis", "layout"], logic_rows, [38, 10, 8]))
+
+    # Registers: load activity, clock gating and clock pin power
+    changes = {}
+    samples = collections.defaultdict(list)
+    unannotated = []
+    for name, (root, gate, unit, leaf) in sinks.items():
+        master = netlist[name][0]
+        if power_groups.group_of(name, master) != "registers":
+            continue
+        pin = clock_pin(master, netlist[name][1])
+        output = activity.get(f"{name}.Q")
+        clock = activity.get(f"{name}.{pin}")
+        if output is None or clock is None or name not in instances:
+            unannotated.append(name)
+            continue
+        changes[name] = output[0] / clocks[root]
+        samples[master].append((clock[0] / 2.0, output[0], instances[name][1]))
+    if unannotated:
+        fail(f"{len(unannotated)} registers have no activity or power, such as {unannotated[0]}")
+    energies = {}
+    fit_rows = []
+    for master, points in sorted(samples.items()):
+        fit = fit_clock_energy(points)
+        if fit is None:
+            fail(f"too few {master} to fit its clock energy")
+        energies[master] = fit
+        mean = sum(power for cycles, changes_per_second, power in points) / len(points)
+        fit_rows.append([master, f"{len(points)}", f"{1e15 * fit[0]:.2f}", f"{1e15 * fit[1]:.2f}",
+                         f"{1e6 * mean:.3f}", f"{1e6 * fit[2]:.3f}"])
+
+    gate_enables = {}
+    for name, values in netlist.items():
+        if "lgcp" in values[0]:
+            enable = activity.get(f"{name}.GATE")
+            output = activity.get(f"{name}.GCLK")
+            clock = activity.get(f"{name}.CLK")
+            if enable is None or output is None or clock is None or clock[0] <= 0.0:
+                fail(f"clock gate {name} has no activity")
+            gate_enables[name] = (design.constant(design.pin_net(name, "GATE")) == 1, output[0] / clock[0])
+
+    # Flops by unit
+    # A flop with an enable in the RTL keeps the name synthesis gave it ($_DFFE_, $_SDFFE_).
+    def leaf_power(name):
+        leaf = sinks[name][3]
+        return instances[leaf][4] / leaf_sinks[leaf] if leaf else 0.0
+
+    activity_rows = []
+    pin_rows = []
+    sums = collections.defaultdict(float)
+    for row in rows:
+        names = [name for name in changes if sinks[name][2] == row and "dllrq" not in netlist[name][0]]
+        if not names:
+            continue
+        pin_power = {}
+        for name in names:
+            cycles = activity[f"{name}.{clock_pin(*netlist[name])}"][0] / 2
+            pin_power[name] = energies[netlist[name][0]][0] * cycles
+        enabled = {name for name in names if re.search(r"\$_S?DFFE_", name)}
+        gated = [name for name in names if sinks[name][1]]
+        quiet = {name for name in names if changes[name] < IDLE_SHARES[1]}
+        values = {
+            "bits": len(names),
+            "ring": sum(1 for name in names if sinks[name][0] != "clk"),
+            "enable": len(enabled),
+            "changes": sum(changes[name] for name in names),
+            "idle1": sum(1 for name in names if changes[name] < IDLE_SHARES[0]),
+            "idle10": len(quiet),
+            "gated": len(gated),
+            "live": sum(1 for name in gated if not gate_enables[sinks[name][1]][0]),
+            "internal": sum(instances[name][1] for name in names),
+            "pins": sum(pin_power.values()),
+            "enable10": sum(pin_power[name] for name in quiet & enabled),
+            "plain10": sum(pin_power[name] for name in quiet - enabled),
+            "bound": sum(pin_power[name] * (1.0 - min(changes[name], 1.0)) for name in enabled),
+            "leaf bound": sum(leaf_power(name) * (1.0 - min(changes[name], 1.0)) for name in enabled),
+        }
+        for key, value in values.items():
+            sums[key] += value
+        activity_rows.append(activity_row(row, values))
+        pin_rows.append(pin_row(row, values))
+    activity_rows += [None, activity_row("all", sums)]
+    pin_rows += [None, pin_row("all", sums)]
+    print(f"\nFlip-flops by unit at the {args.label}: changes and clock gates\n")
+    print(table(["unit", "bits", "ring", "enable", "chg/cyc", "<1%", "<10%", "gated", "live"], activity_rows,
+                [38, 6, 5, 7, 8, 6, 6, 6, 6]))
+    print("\nchg/cyc is the mean share of its own clock's cycles in which a flop's output changes (toggles per "
+          "second\nover the clock frequency). A load of the value a flop already holds does not toggle, so this is "
+          "a lower\nbound of the share of cycles with a load. <1% and <10% count the flops that change in fewer "
+          "cycles.\n'ring' flops run on ring_clk, the rest on clk. 'enable' flops have an enable in the RTL. 'gated' "
+          "flops have a\nclock gate on their clock path, 'live' those whose gate enable is not tied high.")
+    print(f"\nFlip-flops by unit at the {args.label}: internal power and its part at the clock pins, mW\n")
+    print(table(["unit", "internal", "clk pins", "enable<10%", "plain<10%", "gating bound", "leaves"], pin_rows,
+                [38, 9, 9, 11, 10, 13, 8]))
+    print("\n'clk pins' is the fitted energy per clock cycle times the cycles. 'enable<10%' and 'plain<10%' are "
+          "the clock\npin power of the flops under 10% with and without an enable. 'gating bound' is the most that "
+          "gating every\nenable flop could save at its clock pins: each one's pin power times its share of cycles "
+          "without a change.\n'leaves' is the same for the leaf buffers, whose power is shared evenly among their "
+          "sinks.")
+
+    print("\nClock energy of the flops: internal power fitted to clock cycles and output changes per second\n")
+    print(table(["master", "flops", "fJ/cycle", "fJ/change", "mean uW", "rms uW"], fit_rows,
+                [20, 7, 9, 10, 9, 8]))
+
+    gate_rows = []
+    behind = collections.Counter(sinks[name][1] for name in changes)
+    for name, (tied, open_share) in sorted(gate_enables.items()):
+        gate_rows.append([name, design.unit(name) or UNATTRIBUTED, f"{behind[name]}",
+                          "tied high" if tied else "live", f"{100 * open_share:.1f}"])
+    print(f"\nClock gates at the {args.label}: registers behind each and the share of clock cycles it passes\n")
+    print(table(["gate", "unit", "regs", "enable", "open %"], gate_rows, [34, 38, 6, 10, 7]))
+
+    # Runs side by side
+    print("\nPower by group and run, mW\n")
+    group_rows = []
+    for group in GROUPS:
+        group_rows.append([group] + [mw(sum(power[(row, group)] for row in rows)) for power in totals])
+    group_rows.append(None)
+    group_rows.append(["all"] + [mw(sum(power.values())) for power in totals])
+    labels = [label for label, table_instances in runs]
+    print(table(["group"] + labels, group_rows, [38] + [12] * len(labels)))
+    print("\nPower by unit and run, mW (clock tree on its own line)\n")
+    unit_rows = [[row] + [mw(sum(power[(row, group)] for group in GROUPS)) for power in totals] for row in rows]
+    print(table(["unit"] + labels, unit_rows, [38] + [12] * len(labels)))
+
+    # Agreement with the tables
+    print()
+    status = 0
+    for label, table_instances in runs:
+        table_total = sum(values[4] for values in table_instances.values())
+        summed = sum(totals[labels.index(label)].values())
+        verdict = "ok" if abs(summed - table_total) <= 1e-9 * max(table_total, 1.0) else "FAIL"
+        status |= verdict == "FAIL"
+        print(f"power_table: {verdict} {label}: {mw(summed)} mW in the rows, {mw(table_total)} mW in its table")
+    flops = sum(1 for name in changes if "dllrq" not in netlist[name][0])
+    print(f"power_table: ok {flops} flops and {len(changes) - flops} latches annotated, {len(gate_enables)} clock "
+          f"gates")
+    if status:
+        fail("the rows do not add up to the tables")
+    print(f"power_table: PASS {mw(grand)} mW at the {args.label}")
+
+
+if __name__ == "__main__":
+    main()
