@@ -29,6 +29,7 @@ UNATTRIBUTED = "ports, no unit"
 PHYSICAL = re.compile(r"sg13g2_(fill|decap|antenna)")
 CLOCK_PINS = ("CLK", "GATE_N", "GATE", "A_CLK")
 IDLE_SHARES = (0.01, 0.10)
+REGISTER_ROWS = 20
 
 
 # Units
@@ -545,6 +546,27 @@ def main():
           "gating every\nenable flop could save at its clock pins: each one's pin power times its share of cycles "
           "without a change.\n'leaves' is the same for the leaf buffers, whose power is shared evenly among their "
           "sinks.")
+
+    # Registers by name, across the lanes and channels
+    registers = collections.defaultdict(lambda: [0, 0, 0.0, 0.0, 0.0])
+    for name in changes:
+        if "dllrq" in netlist[name][0]:
+            continue
+        base = re.sub(r"(\[\d+\])+$", "", name.split("$")[0])
+        base = re.sub(r"^g_lane\[\d+\]", "g_lane[N]", re.sub(r"g_channel\[\d+\]", "g_channel[M]", base))
+        entry = registers[base]
+        pin = energies[netlist[name][0]][0] * activity[f"{name}.{clock_pin(*netlist[name])}"][0] / 2
+        entry[0] += 1
+        entry[1] += 1 if re.search(r"\$_S?DFFE_", name) else 0
+        entry[2] += changes[name]
+        entry[3] += pin
+        entry[4] += pin * (1.0 - min(changes[name], 1.0))
+    ranked = sorted(registers.items(), key=lambda item: -item[1][4])[:REGISTER_ROWS]
+    register_rows = [[base, f"{bits}", f"{enabled}", f"{change_sum / bits:.3f}", mw(pin), mw(bound)]
+                     for base, (bits, enabled, change_sum, pin, bound) in ranked]
+    print(f"\nRegisters with the most clock pin power in cycles without a change, at the {args.label}\n")
+    print(table(["register", "bits", "enable", "chg/cyc", "clk pin", "unchanged"], register_rows,
+                [56, 6, 7, 8, 8, 10]))
 
     print("\nClock energy of the flops: internal power fitted to clock cycles and output changes per second\n")
     print(table(["master", "flops", "fJ/cycle", "fJ/change", "mean uW", "rms uW"], fit_rows,
