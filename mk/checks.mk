@@ -32,7 +32,7 @@ SIGNOFF_CORNER_fast := fast_1p32V_m40C
 
 .PHONY: late-kit count-banned check-tm2 check-em check-clock-slew check-clock-tree check-scan check-xprop
 .PHONY: check-late-kit-timing check-views check-eco-views checks growth area-table path-classes density-report power-groups
-.PHONY: power-table
+.PHONY: power-table power-shift
 .PHONY: checks-test test-scan test-xprop
 
 checks: check-tm2 check-em check-clock-slew check-clock-tree check-scan check-xprop check-late-kit-timing
@@ -263,3 +263,17 @@ power-table:
 	  > $(CHECKS)/power_table.rpt || { cat $(CHECKS)/power_table.rpt; exit 1; }
 	cat $(CHECKS)/power_table.rpt
 
+# Power in scan shift at the typical corner, with the parasitics of POWER_RUN
+# No bench shifts, so the activity is set: half a toggle per shift cycle at every register output.
+SHIFT_POWER := $(CHECKS)/power_shift
+
+power-shift:
+	rm -rf $(SHIFT_POWER)
+	mkdir -p $(SHIFT_POWER)
+	LEF="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" DEF=$(CHECK_DEF) LIBERTY="$(call CORNER_LIBS,typ)" \
+	  SPEF=$(POWER_RUN)/parasitics/$(SIGNOFF_CORNER_typ).spef SDC=$(SDC_SHIFT) OUT=$(SHIFT_POWER) \
+	  openroad -no_splash -no_init -threads 4 -exit scripts/shift_power.tcl > $(SHIFT_POWER)/shift_power.log 2>&1 \
+	  || { tail -n 20 $(SHIFT_POWER)/shift_power.log; exit 1; }
+	grep -q "^shift_power: done" $(SHIFT_POWER)/shift_power.log \
+	  || { echo "power_shift: FAIL no instance table, see $(SHIFT_POWER)/shift_power.log"; exit 1; }
+	python3 scripts/power_groups.py $(SHIFT_POWER)/instances.tsv
