@@ -547,6 +547,27 @@ def main():
           "without a change.\n'leaves' is the same for the leaf buffers, whose power is shared evenly among their "
           "sinks.")
 
+    # Flops by enable and change share, with the words they form
+    classes = collections.defaultdict(lambda: [0, set(), 0.0, 0.0, 0.0])
+    for name in changes:
+        if "dllrq" in netlist[name][0]:
+            continue
+        enabled = "enable" if re.search(r"\$_S?DFFE_", name) else "no enable"
+        share = "under 10%" if changes[name] < IDLE_SHARES[1] else "10% or more"
+        pin = energies[netlist[name][0]][0] * activity[f"{name}.{clock_pin(*netlist[name])}"][0] / 2
+        entry = classes[(enabled, share)]
+        entry[0] += 1
+        entry[1].add(re.sub(r"(\[\d+\])+$", "", name.split("$")[0]))
+        entry[2] += pin
+        entry[3] += leaf_power(name)
+        entry[4] += (pin + leaf_power(name)) * (1.0 - min(changes[name], 1.0))
+    class_rows = [[f"{enabled}, changes in {share} of cycles", f"{bits}", f"{len(words)}", mw(pin), mw(leaf),
+                   mw(bound)] for (enabled, share), (bits, words, pin, leaf, bound) in sorted(classes.items())]
+    print(f"\nFlip-flops by enable and changes at the {args.label}: clock pins, their share of the leaf buffers, and "
+          f"the\nmost that gating could save (both times the share of cycles without a change), mW\n")
+    print(table(["flops", "bits", "words", "clk pins", "leaves", "unchanged"], class_rows, [46, 6, 6, 9, 8, 10]))
+    print("\nA word is a register of the RTL in one lane or channel.")
+
     # Registers by name, across the lanes and channels
     registers = collections.defaultdict(lambda: [0, 0, 0.0, 0.0, 0.0])
     for name in changes:
