@@ -334,6 +334,9 @@ def main():
                if name not in netlist and not PHYSICAL.match(values[0])]
     if missing:
         fail(f"{len(missing)} instances of {args.instances} are not in {args.netlist}, such as {missing[0]}")
+    absent = [name for name in netlist if name not in instances]
+    if absent:
+        fail(f"{len(absent)} cells of {args.netlist} are not in {args.instances}, such as {absent[0]}")
     for label, table_instances in runs[1:]:
         if set(table_instances) != set(instances):
             fail(f"the {label} table holds other instances than the {args.label} table")

@@ -52,6 +52,7 @@ printf '{"clocks": [{"port": "clk", "period_ns": 6.25}]}\n' > "$work/design.json
 # Faults
 sed '/^rebuffer1\t/s/\t2e-7$//' "$work/good.tsv" > "$work/short_line.tsv"
 sed 's/^rebuffer1\t/rebuffer9\t/' "$work/good.tsv" > "$work/foreign.tsv"
+grep -v '^rebuffer1' "$work/good.tsv" > "$work/lacking.tsv"
 grep -v 'r\\\[3\\\]\\$_DFFE_PP_.Q' "$work/activity.tcl" > "$work/no_output.tcl"
 sed 's/{3.2e+08 0.5}$/{fast 0.5}/' "$work/activity.tcl" > "$work/unreadable.tcl"
 : > "$work/empty.tcl"
@@ -88,6 +89,7 @@ expect_failure empty_activity "no activity" "$work/good.tsv" "$work/empty.tcl"
 expect_failure unreadable_activity "unreadable" "$work/good.tsv" "$work/unreadable.tcl"
 expect_failure short_line "has 5 fields" "$work/short_line.tsv" "$work/activity.tcl"
 expect_failure foreign_instance "not in" "$work/foreign.tsv" "$work/activity.tcl"
+expect_failure lacking_instance "cells of .* are not in" "$work/lacking.tsv" "$work/activity.tcl"
 expect_failure flop_without_output "no activity or power" "$work/good.tsv" "$work/no_output.tcl"
 
 [ $status -eq 0 ] && echo "power table test: PASS"
