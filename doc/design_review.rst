@@ -4,9 +4,12 @@ Design review
 This review is an independent reading of the plan against the requirements, made before design work started to
 find faults in the plan. Each finding below came with a failing case. A second set of cases (rows S1 to S5) came
 from a later reading of the plan and the requirements, a third (rows F1 to F5) from a review of the routed layout
-at RTL freeze, a fourth (rows E1 to E5) from a review of release 1.0, and a fifth (rows R1 to R11) from a review
+at RTL freeze, a fourth (rows E1 to E5) from a review of release 1.0, a fifth (rows R1 to R11) from a review
 of the area recovery plan of release 2.0 (``doc/area_recovery.rst``) against the requirements and the
-specification, before its RTL was written. The last column names the testbench run
+specification, before its RTL was written, and a sixth (rows P1 to P11) from a review of the power recovery plan of
+release 2.1 (``doc/power_recovery.rst``) in the same way, whose failing cases P1 to P4 were run on a scratch copy of
+the RTL with the locked testbench. Rows marked "to come" are covered once the RTL of release 2.1 exists, and the
+pending list says so. The last column names the testbench run
 (``+test=NAME``) or flow run that covers the finding. Where that run does not pass yet, the pending lists say so.
 
 ==== ======== ============================================= ================================================= ==========================
@@ -154,4 +157,53 @@ R10  low      Sections of the specification that change are The plan lists them,
               floorplan, feed points, sinks).
 R11  low      The SRAM column bands shrink by 9.7 % with no The plan compares a trial layout's profile stage  ``make check-floorplan``,
               profile stage area against them.              (29k um2) with the 44.5k um2 half-band.           placement of 2.0
+P1   high     The I and Q parts of a lane word (weight      Both parts share one gate, whose enable is the    ``workload``, ``lanes``,
+              taps, older-tap sums, errors) load in         load of either part, and each part keeps its own  ``restart`` (to come, with
+              consecutive cycles. Behind one gate with the  load condition behind it.                         the RTL)
+              hold removed, the I cycle writes I's value
+              into Q: a scratch RTL failed ``workload``
+              from sample 388.
+P2   high     Read data gated on the SRAM's read strobe     The read data stays on its unit gate. Its path    ``workload`` (to come)
+              loads one edge early, since the SRAM's data   from the SRAM has 0.27 ns of setup, which a
+              is valid only in t+5: ``workload`` failed     second branch would put at risk.
+              from sample 1.
+P3   high     A latch gate passes the falling edge of cycle The enable of a falling-edge word leads its load  ``calibration``,
+              k only if its enable was high in k-1, so      by one cycle (the write flag's D input). A        ``core_reset`` (to come)
+              launch data gated by the write flag loads     scratch RTL passed ``calibration``,
+              after the SRAM's write edge: ``calibration``  ``core_reset`` and ``reset_min``.
+              failed at sample 303.
+P4   medium   A P matrix gate open only in its schedule's   Every RLS word's enable is its whole load         ``restart``, ``bound`` (to
+              write cycles misses the reload of a restart,  condition in the RTL: schedule, restart, reload   come)
+              which comes in any cycle: ``restart`` failed  and bound events.
+              at sample 304.
+P5   low      Receive data gated on the ``rx_valid`` port   Receive data stays on its unit gate.              this plan
+              breaks the plan's rule that no enable comes
+              from a port and that capture enables come
+              from scan flops.
+P6   medium   The west and east port groups, each on one    Receive and port data stay on their unit gates    ``make check-clock-tree``
+              branch today, would spread over 12 word       (5.4 mW not taken).                               on the tree trial (to
+              branches: 0.075 ns between branch means and                                                     come)
+              0.064 ns inside a branch reach 0.139 ns
+              against the 0.10 ns port group target (the
+              clock gating attempt's run 3: 0.119 ns).
+P7   high     About 260 gate branches against skew 0.15 ns  A tree trial before the RTL: the planned gates    tree trial (to come)
+              and branch means 0.075 ns: no run supports it put into the synthesized netlist, the same levels
+              (93 branches gave 0.196 and 0.112 ns, 1,035   below every gate, the tree check and the power
+              gave 0.327 and 0.184 ns), and a leaf level    table at the clock-tree stage. If it misses, the
+              more or less below a gate costs about 0.16    32-bit words go first.
+              ns.
+P8   low      The lane operand registers load whenever an   Dropped from the gate list.                       this plan
+              operation is under way, 81 % of cycles, for
+              about 1.3 mW and 12 more branches.
+P9   low      The 30 % aim holds by only 1.6 mW on the      The plan gives each row's expected saving, says   this plan; power table of
+              first list, which any growth of the tree      that the 30 % aim is not reached by the list      the tree trial (to come)
+              takes, and the list held 212 gates, not about alone, and counts the gates.
+              230.
+P10  low      Every gate is open in scan shift, which is    ``make power-shift`` on each trial, and the       ``make power-shift`` (to
+              estimated at 161 mW, above the 157.3 mW that  integration notes give shift power beside the     come)
+              the workload is to reach, while the static    workload's.
+              drop analysis takes the workload's activity.
+P11  low      Sections of the specification that become     The plan lists them, and the specification        this plan
+              false are not named (Clocks, Clock gating,    changes with the RTL.
+              Profile stage, Scan).
 ==== ======== ============================================= ================================================= ==========================
