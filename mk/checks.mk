@@ -259,8 +259,8 @@ power-table:
 	mkdir -p $(CHECKS)
 	python3 scripts/power_table.py --instances $(POWER_RUN)/power/instances.tsv \
 	  --activity $(POWER_RUN)/activity/activity.tcl --netlist $(POWER_RUN)/layout/final.v \
-	  --lef $(CELL_LEF) --lef $(SRAM_LEF) $(foreach run,$(POWER_COMPARE),--compare $(run)) \
-	  > $(CHECKS)/power_table.rpt || { cat $(CHECKS)/power_table.rpt; exit 1; }
+	  --lef $(CELL_LEF) --lef $(SRAM_LEF) --liberty $(firstword $(call CORNER_LIBS,typ)) \
+	  $(foreach run,$(POWER_COMPARE),--compare $(run)) > $(CHECKS)/power_table.rpt || { cat $(CHECKS)/power_table.rpt; exit 1; }
 	cat $(CHECKS)/power_table.rpt
 
 # Power in scan shift at the typical corner, with the parasitics of POWER_RUN

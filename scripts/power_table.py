@@ -12,6 +12,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import cell_growth  # noqa: E402
+import load_share  # noqa: E402
 import power_groups  # noqa: E402
 
 
@@ -21,6 +22,7 @@ def fail(message):
 
 
 cell_growth.fail = fail
+load_share.fail = fail
 power_groups.fail = fail
 
 GROUPS = ["clock network", "registers", "combinational", "SRAMs"]
@@ -30,6 +32,13 @@ PHYSICAL = re.compile(r"sg13g2_(fill|decap|antenna)")
 CLOCK_PINS = ("CLK", "GATE_N", "GATE", "A_CLK")
 IDLE_SHARES = (0.01, 0.10)
 REGISTER_ROWS = 20
+AIMS = (0.20, 0.30)
+
+# The clock gate's energy is read at a clock slew of 0.1 ns and an output load of 0.02 pF, one leaf buffer and its
+# wire. Anywhere between 0.02 and 0.33 ns and between 0.001 and 0.065 pF its tables stay within 5 % of that.
+GATE_CELL = "sg13g2_slgcp_1"
+GATE_SLEW_NS = 0.1
+GATE_LOAD_PF = 0.02
 
 
 # Units
@@ -251,6 +260,27 @@ def clock_pin(master, pins):
     return next((pin for pin in CLOCK_PINS if pin in names), None)
 
 
+def word_of(name):
+    return re.sub(r"(\[\d+\])+$", "", name.split("$")[0])
+
+
+def register_of(word):
+    return re.sub(r"^g_lane\[\d+\]", "g_lane[N]", re.sub(r"g_channel\[\d+\]", "g_channel[M]", word))
+
+
+def fit_line(points):
+    """Least squares of y on x: intercept and slope"""
+    count = len(points)
+    sx = sum(x for x, y in points)
+    sy = sum(y for x, y in points)
+    sxx = sum(x * x for x, y in points)
+    sxy = sum(x * y for x, y in points)
+    if count < 10 or count * sxx == sx * sx:
+        return None
+    slope = (count * sxy - sx * sy) / (count * sxx - sx * sx)
+    return (sy - slope * sx) / count, slope
+
+
 def fit_clock_energy(samples):
     """Least squares of internal power on clock cycles and data changes per second, through the origin"""
     sxx = sum(cycles * cycles for cycles, changes, power in samples)
@@ -279,6 +309,13 @@ def pin_row(label, values):
             mw(values["bound"]), mw(values["leaf bound"])]
 
 
+def hold_row(label, values):
+    held = values["held1"] + values["held2"]
+    return [label, f"{values['enable']:.0f}", f"{values['held1']:.0f}", f"{values['held2']:.0f}",
+            f"{values['lost']:.0f}", f"{values['held changes'] / held:.3f}" if held else "-",
+            f"{values['load'] / held:.3f}" if held else "-", mw(values["load saving"])]
+
+
 def table(headers, rows, widths):
     lines = [" ".join(f"{text:<{width}}" if index == 0 else f"{text:>{width}}"
                       for index, (text, width) in enumerate(zip(headers, widths)))]
@@ -303,6 +340,7 @@ def main():
     parser.add_argument("--activity", required=True, help="activity of the main run, per pin")
     parser.add_argument("--netlist", required=True, help="final netlist")
     parser.add_argument("--lef", action="append", required=True, help="cell or macro LEF, repeated")
+    parser.add_argument("--liberty", required=True, help="cell Liberty of the power run's corner")
     parser.add_argument("--units", default="flow/picture.py", help="file with the picture's UNITS table")
     parser.add_argument("--design", default="design.json", help="clock ports and periods")
     parser.add_argument("--label", default="workload", help="name of the main run")
@@ -491,14 +529,24 @@ def main():
                 fail(f"clock gate {name} has no activity")
             gate_enables[name] = (design.constant(design.pin_net(name, "GATE")) == 1, output[0] / clock[0])
 
-    # Flops by unit
+    # Hold gates of the enable flops and their load share
     # A flop with an enable in the RTL keeps the name synthesis gave it ($_DFFE_, $_SDFFE_).
+    library = load_share.Library(args.liberty)
+    finder = load_share.HoldFinder(design, library, activity)
+    enable_flops = sorted(name for name in changes
+                          if "dllrq" not in netlist[name][0] and re.search(r"\$_S?DFFE_", name))
+    holds = {name: finder.find(name) for name in enable_flops}
+    if enable_flops and not any(holds.values()):
+        fail(f"no hold gate found in front of any of the {len(enable_flops)} enable flops")
+
+    # Flops by unit
     def leaf_power(name):
         leaf = sinks[name][3]
         return instances[leaf][4] / leaf_sinks[leaf] if leaf else 0.0
 
     activity_rows = []
     pin_rows = []
+    hold_rows = []
     sums = collections.defaultdict(float)
     for row in rows:
         names = [name for name in changes if sinks[name][2] == row and "dllrq" not in netlist[name][0]]
@@ -526,13 +574,22 @@ def main():
             "plain10": sum(pin_power[name] for name in quiet - enabled),
             "bound": sum(pin_power[name] * (1.0 - min(changes[name], 1.0)) for name in enabled),
             "leaf bound": sum(leaf_power(name) * (1.0 - min(changes[name], 1.0)) for name in enabled),
+            "held1": sum(1 for name in enabled if holds[name] and len(holds[name][2]) == 1),
+            "held2": sum(1 for name in enabled if holds[name] and len(holds[name][2]) > 1),
+            "lost": sum(1 for name in enabled if not holds[name]),
+            "held changes": sum(changes[name] for name in enabled if holds[name]),
+            "load": sum(holds[name][0] for name in enabled if holds[name]),
+            "load saving": sum((pin_power[name] + leaf_power(name)) * (1.0 - holds[name][0])
+                               for name in enabled if holds[name]),
         }
         for key, value in values.items():
             sums[key] += value
         activity_rows.append(activity_row(row, values))
         pin_rows.append(pin_row(row, values))
+        hold_rows.append(hold_row(row, values))
     activity_rows += [None, activity_row("all", sums)]
     pin_rows += [None, pin_row("all", sums)]
+    hold_rows += [None, hold_row("all", sums)]
     print(f"\nFlip-flops by unit at the {args.label}: changes and clock gates\n")
     print(table(["unit", "bits", "ring", "enable", "chg/cyc", "<1%", "<10%", "gated", "live"], activity_rows,
                 [38, 6, 5, 7, 8, 6, 6, 6, 6]))
@@ -549,6 +606,15 @@ def main():
           "gating every\nenable flop could save at its clock pins: each one's pin power times its share of cycles "
           "without a change.\n'leaves' is the same for the leaf buffers, whose power is shared evenly among their "
           "sinks.")
+    print(f"\nEnable flops by unit at the {args.label}: hold gates and the share of cycles with a load\n")
+    print(table(["unit", "enable", "one net", "two nets", "not found", "chg/cyc", "load/cyc", "saving"], hold_rows,
+                [38, 7, 8, 9, 10, 8, 9, 8]))
+    print("\nA hold gate passes the flop's own output back to D. 'one net' counts the flops whose hold gate has a "
+          "select\nnet, whose share of cycles at its load polarity is the load share (load/cyc). 'two nets' counts "
+          "those that\nhold only with two nets at their hold polarity, whose load share is bounded by the sum of the "
+          "two. chg/cyc\nis over the same flops. 'saving' is their clock pins and leaf shares times the share of "
+          "cycles without a\n"
+          "load, in mW, before the cost of the gates.")
 
     # Flops by enable and change share, with the words they form
     classes = collections.defaultdict(lambda: [0, set(), 0.0, 0.0, 0.0])
@@ -592,6 +658,122 @@ def main():
     print(table(["register", "bits", "enable", "chg/cyc", "clk pin", "unchanged"], register_rows,
                 [56, 6, 7, 8, 8, 10]))
 
+    # Word gates
+    # A word is gated with one gate for each select net, or with one gate on all of them, whose load share is then
+    # bounded by the sum of theirs, whichever saves more. Each gate costs its own energy at its clock pin, and at its
+    # output in the cycles it passes, and a leaf buffer of the clock tree that feeds it on every cycle.
+    gate_clock = library.energy(GATE_CELL, "CLK", "", GATE_SLEW_NS, GATE_LOAD_PF) * 1e-12
+    gate_open = library.energy(GATE_CELL, "GCLK", "CLK", GATE_SLEW_NS, GATE_LOAD_PF) * 1e-12
+    main_clock = max(clocks, key=clocks.get)
+    leaf_masters = collections.Counter(netlist[leaf][0] for leaf in leaf_sinks)
+    feeder = leaf_masters.most_common(1)[0][0] if leaf_masters else None
+    leaf_points = [(count, instances[leaf][4]) for leaf, count in leaf_sinks.items()
+                   if netlist[leaf][0] == feeder and all(sinks[name][0] == main_clock for name, pin in
+                                                         design.loads[design.output_nets(leaf)[0]] if name in sinks)]
+    leaf_fit = fit_line(leaf_points)
+    if leaf_fit is None:
+        fail("too few leaf buffers to fit their power against their sinks")
+    feed_power = leaf_fit[0] + leaf_fit[1]
+
+    def gate_cost(share, frequency):
+        return frequency * (gate_clock + share * gate_open) + feed_power * frequency / clocks[main_clock]
+
+    def flop_clock(name):
+        return energies[netlist[name][0]][0] * activity[f"{name}.{clock_pin(*netlist[name])}"][0] / 2 \
+            + leaf_power(name)
+
+    selects = collections.defaultdict(lambda: collections.defaultdict(list))
+    for name in enable_flops:
+        if holds[name]:
+            selects[word_of(name)][holds[name][2]].append(name)
+    plans = {}
+    for word, groups in selects.items():
+        frequency = clocks[sinks[next(iter(groups.values()))[0]][0]]
+        shares = {select: max(holds[name][0] for name in names) for select, names in groups.items()}
+        names = [name for members in groups.values() for name in members]
+        clock = sum(flop_clock(name) for name in names)
+        separate = sum(sum(flop_clock(name) for name in members) * (1.0 - shares[select])
+                       - gate_cost(shares[select], frequency) for select, members in groups.items())
+        together_share = min(1.0, sum(shares.values()))
+        together = clock * (1.0 - together_share) - gate_cost(together_share, frequency)
+        if len(groups) == 1 or separate >= together:
+            load = sum(len(members) * shares[select] for select, members in groups.items()) / len(names)
+            plans[word] = (separate, len(groups), load, clock, len(names))
+        else:
+            plans[word] = (together, 1, together_share, clock, len(names))
+
+    print(f"\nClock gate {GATE_CELL} from {os.path.basename(args.liberty)}: {1e15 * gate_clock:.2f} fJ a clock "
+          f"cycle, {1e15 * gate_open:.2f} fJ more a cycle\nit passes ({GATE_SLEW_NS} ns slew, {GATE_LOAD_PF} pF load), "
+          f"{1e6 * gate_clock * clocks[main_clock]:.2f} uW closed on {main_clock}. Leaf buffers {feeder} on "
+          f"{main_clock}: {1e6 * leaf_fit[0]:.2f} uW\nand {1e6 * leaf_fit[1]:.3f} uW a sink over {len(leaf_points)}, "
+          f"so {1e6 * feed_power:.2f} uW to feed one gate.")
+
+    registers = collections.defaultdict(lambda: collections.Counter())
+    for name in enable_flops:
+        entry = registers[register_of(word_of(name))]
+        entry["bits"] += 1
+        entry["changes"] += changes[name]
+        entry["lost"] += 0 if holds[name] else 1
+    for word, (saving, gates, load, clock, bits) in plans.items():
+        entry = registers[register_of(word)]
+        entry["saving"] += saving
+        entry["gates"] += gates
+        entry["load"] += load * bits
+        entry["held"] += bits
+        entry["clock"] += clock
+    ranked = sorted(registers.items(), key=lambda item: -item[1]["saving"])[:REGISTER_ROWS]
+    register_rows = [[register, f"{entry['bits']}", f"{entry['lost']}", f"{entry['gates']}",
+                      f"{entry['changes'] / entry['bits']:.3f}",
+                      f"{entry['load'] / entry['held']:.3f}" if entry["held"] else "-", mw(entry["clock"]),
+                      mw(entry["saving"])] for register, entry in ranked]
+    print(f"\nEnable registers with the most saving from word gates, at the {args.label}\n")
+    print(table(["register", "bits", "lost", "gates", "chg/cyc", "load/cyc", "clock", "saving"], register_rows,
+                [56, 6, 5, 6, 8, 9, 7, 7]))
+    print("\n'lost' counts the flops whose hold gate was not found, which are left out of the gates. 'clock' is "
+          "the clock pins\nand leaf shares of the others, 'saving' what their gates save after their own cost, in mW.")
+
+    # Budget against the aims, most saving for each gate first
+    order = sorted((word for word, plan in plans.items() if plan[0] > 0.0),
+                   key=lambda word: -plans[word][0] / plans[word][1])
+    budget_rows = []
+    total = gates = bits = 0
+    reached = {}
+    for index, word in enumerate(order, start=1):
+        saving, count, load, clock, size = plans[word]
+        total += saving
+        gates += count
+        bits += size
+        for aim in AIMS:
+            if aim not in reached and total >= aim * grand:
+                reached[aim] = (index, gates, bits, total)
+        if index in (10, 25, 50, 100, 150, 200, 250, 300) or index == len(order):
+            budget_rows.append([f"{index}", f"{gates}", f"{bits}", mw(total), f"{mw(grand - total)}"])
+    print(f"\nWord gates at the {args.label}, most saving for each gate first\n")
+    print(table(["words", "gates", "bits", "saving", "remaining"], budget_rows, [8, 7, 7, 8, 10]))
+    for aim in AIMS:
+        if aim in reached:
+            index, count, size, saved = reached[aim]
+            print(f"{100 * aim:.0f} % aim ({mw(aim * grand)} mW, at most {mw((1 - aim) * grand)} mW): reached with "
+                  f"{index} words, {count} gates and {size} flops, {mw(saved)} mW")
+        else:
+            print(f"{100 * aim:.0f} % aim ({mw(aim * grand)} mW, at most {mw((1 - aim) * grand)} mW): not reached, "
+                  f"{mw(total)} mW with all {len(order)} words and {gates} gates")
+    first_aim = reached.get(AIMS[0], (len(order),))[0]
+    chosen = collections.defaultdict(lambda: collections.Counter())
+    for word in order[:first_aim]:
+        saving, count, load, clock, size = plans[word]
+        entry = chosen[register_of(word)]
+        entry["words"] += 1
+        entry["gates"] += count
+        entry["bits"] += size
+        entry["load"] += load * size
+        entry["saving"] += saving
+    chosen_rows = [[register, f"{entry['words']}", f"{entry['gates']}", f"{entry['bits']}",
+                    f"{entry['load'] / entry['bits']:.3f}", mw(entry["saving"])]
+                   for register, entry in sorted(chosen.items(), key=lambda item: -item[1]["saving"])]
+    print(f"\nThe first {first_aim} words by register\n")
+    print(table(["register", "words", "gates", "bits", "load/cyc", "saving"], chosen_rows, [56, 6, 6, 6, 9, 7]))
+
     print("\nClock energy of the flops: internal power fitted to clock cycles and output changes per second\n")
     print(table(["master", "flops", "fJ/cycle", "fJ/change", "mean uW", "rms uW"], fit_rows,
                 [20, 7, 9, 10, 9, 8]))
@@ -629,6 +811,10 @@ def main():
     flops = sum(1 for name in changes if "dllrq" not in netlist[name][0])
     print(f"power_table: ok {flops} flops and {len(changes) - flops} latches annotated, {len(gate_enables)} clock "
           f"gates")
+    held = sum(1 for name in enable_flops if holds[name])
+    paired = sum(1 for name in enable_flops if holds[name] and len(holds[name][2]) > 1)
+    print(f"power_table: ok {len(enable_flops)} enable flops: hold gates on one net {held - paired}, on two nets "
+          f"{paired}, not found {len(enable_flops) - held}")
     if status:
         fail("the rows do not add up to the tables")
     print(f"power_table: PASS {mw(grand)} mW at the {args.label}")
