@@ -692,15 +692,17 @@ def main():
         shares = {select: max(holds[name][0] for name in names) for select, names in groups.items()}
         names = [name for members in groups.values() for name in members]
         clock = sum(flop_clock(name) for name in names)
+        separate_cost = sum(gate_cost(share, frequency) for share in shares.values())
         separate = sum(sum(flop_clock(name) for name in members) * (1.0 - shares[select])
-                       - gate_cost(shares[select], frequency) for select, members in groups.items())
+                       for select, members in groups.items()) - separate_cost
         together_share = min(1.0, sum(shares.values()))
-        together = clock * (1.0 - together_share) - gate_cost(together_share, frequency)
+        together_cost = gate_cost(together_share, frequency)
+        together = clock * (1.0 - together_share) - together_cost
         if len(groups) == 1 or separate >= together:
             load = sum(len(members) * shares[select] for select, members in groups.items()) / len(names)
-            plans[word] = (separate, len(groups), load, clock, len(names))
+            plans[word] = (separate, len(groups), load, clock, len(names), separate_cost)
         else:
-            plans[word] = (together, 1, together_share, clock, len(names))
+            plans[word] = (together, 1, together_share, clock, len(names), together_cost)
 
     print(f"\nClock gate {GATE_CELL} from {os.path.basename(args.liberty)}: {1e15 * gate_clock:.2f} fJ a clock "
           f"cycle, {1e15 * gate_open:.2f} fJ more a cycle\nit passes ({GATE_SLEW_NS} ns slew, {GATE_LOAD_PF} pF load), "
@@ -714,7 +716,7 @@ def main():
         entry["bits"] += 1
         entry["changes"] += changes[name]
         entry["lost"] += 0 if holds[name] else 1
-    for word, (saving, gates, load, clock, bits) in plans.items():
+    for word, (saving, gates, load, clock, bits, cost) in plans.items():
         entry = registers[register_of(word)]
         entry["saving"] += saving
         entry["gates"] += gates
@@ -739,7 +741,7 @@ def main():
     total = gates = bits = 0
     reached = {}
     for index, word in enumerate(order, start=1):
-        saving, count, load, clock, size = plans[word]
+        saving, count, load, clock, size, cost = plans[word]
         total += saving
         gates += count
         bits += size
@@ -758,10 +760,16 @@ def main():
         else:
             print(f"{100 * aim:.0f} % aim ({mw(aim * grand)} mW, at most {mw((1 - aim) * grand)} mW): not reached, "
                   f"{mw(total)} mW with all {len(order)} words and {gates} gates")
+    lost = [name for name in enable_flops if not holds[name]]
+    gross = sum(plans[word][0] + plans[word][5] for word in order)
+    print(f"Words with a hold gate: {len(plans)}, {sum(plan[4] for plan in plans.values())} flops, "
+          f"{mw(sum(plan[3] for plan in plans.values()))} mW of clock pins and leaves. The gates of the {len(order)} "
+          f"words\nthat gain save {mw(gross)} mW and cost {mw(sum(plans[word][5] for word in order))} mW. Enable "
+          f"flops without a hold gate found: {len(lost)}, {mw(sum(flop_clock(name) for name in lost))} mW.")
     first_aim = reached.get(AIMS[0], (len(order),))[0]
     chosen = collections.defaultdict(lambda: collections.Counter())
     for word in order[:first_aim]:
-        saving, count, load, clock, size = plans[word]
+        saving, count, load, clock, size, cost = plans[word]
         entry = chosen[register_of(word)]
         entry["words"] += 1
         entry["gates"] += count
