@@ -659,9 +659,9 @@ def main():
                 [56, 6, 7, 8, 8, 10]))
 
     # Word gates
-    # A word is gated with one gate for each select net, or with one gate on all of them, whose load share is then
-    # bounded by the sum of theirs, whichever saves more. Each gate costs its own energy at its clock pin, and at its
-    # output in the cycles it passes, and a leaf buffer of the clock tree that feeds it on every cycle.
+    # A word is gated with one gate for each select net that gains, or with one gate on all of them, whose load
+    # share is then bounded by the sum of theirs, whichever saves more. Each gate costs its own energy at its clock
+    # pin, and at its output in the cycles it passes, and a leaf buffer of the clock tree that feeds it every cycle.
     gate_clock = library.energy(GATE_CELL, "CLK", "", GATE_SLEW_NS, GATE_LOAD_PF) * 1e-12
     gate_open = library.energy(GATE_CELL, "GCLK", "CLK", GATE_SLEW_NS, GATE_LOAD_PF) * 1e-12
     main_clock = max(clocks, key=clocks.get)
@@ -692,15 +692,18 @@ def main():
         shares = {select: max(holds[name][0] for name in names) for select, names in groups.items()}
         names = [name for members in groups.values() for name in members]
         clock = sum(flop_clock(name) for name in names)
-        separate_cost = sum(gate_cost(share, frequency) for share in shares.values())
-        separate = sum(sum(flop_clock(name) for name in members) * (1.0 - shares[select])
-                       for select, members in groups.items()) - separate_cost
+        gains = {select: sum(flop_clock(name) for name in members) * (1.0 - shares[select])
+                 - gate_cost(shares[select], frequency) for select, members in groups.items()}
+        kept = [select for select, gain in gains.items() if gain > 0.0]
+        separate = sum(gains[select] for select in kept)
         together_share = min(1.0, sum(shares.values()))
         together_cost = gate_cost(together_share, frequency)
         together = clock * (1.0 - together_share) - together_cost
-        if len(groups) == 1 or separate >= together:
-            load = sum(len(members) * shares[select] for select, members in groups.items()) / len(names)
-            plans[word] = (separate, len(groups), load, clock, len(names), separate_cost)
+        if kept and (len(groups) == 1 or separate >= together):
+            size = sum(len(groups[select]) for select in kept)
+            load = sum(len(groups[select]) * shares[select] for select in kept) / size
+            cost = sum(gate_cost(shares[select], frequency) for select in kept)
+            plans[word] = (separate, len(kept), load, clock, size, cost)
         else:
             plans[word] = (together, 1, together_share, clock, len(names), together_cost)
 
@@ -762,7 +765,7 @@ def main():
                   f"{mw(total)} mW with all {len(order)} words and {gates} gates")
     lost = [name for name in enable_flops if not holds[name]]
     gross = sum(plans[word][0] + plans[word][5] for word in order)
-    print(f"Words with a hold gate: {len(plans)}, {sum(plan[4] for plan in plans.values())} flops, "
+    print(f"Words with a hold gate: {len(plans)}, {sum(1 for name in enable_flops if holds[name])} flops, "
           f"{mw(sum(plan[3] for plan in plans.values()))} mW of clock pins and leaves. The gates of the {len(order)} "
           f"words\nthat gain save {mw(gross)} mW and cost {mw(sum(plans[word][5] for word in order))} mW. Enable "
           f"flops without a hold gate found: {len(lost)}, {mw(sum(flop_clock(name) for name in lost))} mW.")
