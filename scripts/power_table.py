@@ -741,25 +741,26 @@ def main():
     order = sorted((word for word, plan in plans.items() if plan[0] > 0.0),
                    key=lambda word: -plans[word][0] / plans[word][1])
     budget_rows = []
-    total = gates = bits = 0
+    total = gates = bits = costs = 0
     reached = {}
     for index, word in enumerate(order, start=1):
         saving, count, load, clock, size, cost = plans[word]
         total += saving
         gates += count
         bits += size
+        costs += cost
         for aim in AIMS:
             if aim not in reached and total >= aim * grand:
-                reached[aim] = (index, gates, bits, total)
+                reached[aim] = (index, gates, bits, total, costs)
         if index in (10, 25, 50, 100, 150, 200, 250, 300) or index == len(order):
             budget_rows.append([f"{index}", f"{gates}", f"{bits}", mw(total), f"{mw(grand - total)}"])
     print(f"\nWord gates at the {args.label}, most saving for each gate first\n")
     print(table(["words", "gates", "bits", "saving", "remaining"], budget_rows, [8, 7, 7, 8, 10]))
     for aim in AIMS:
         if aim in reached:
-            index, count, size, saved = reached[aim]
+            index, count, size, saved, cost = reached[aim]
             print(f"{100 * aim:.0f} % aim ({mw(aim * grand)} mW, at most {mw((1 - aim) * grand)} mW): reached with "
-                  f"{index} words, {count} gates and {size} flops, {mw(saved)} mW")
+                  f"{index} words, {count} gates and {size} flops, {mw(saved)} mW after {mw(cost)} mW of gates")
         else:
             print(f"{100 * aim:.0f} % aim ({mw(aim * grand)} mW, at most {mw((1 - aim) * grand)} mW): not reached, "
                   f"{mw(total)} mW with all {len(order)} words and {gates} gates")
