@@ -195,10 +195,10 @@ P7   high     About 260 gate branches against skew 0.15 ns  A tree trial before 
 P8   low      The lane operand registers load whenever an   Dropped from the gate list.                       this plan
               operation is under way, 81 % of cycles, for
               about 1.3 mW and 12 more branches.
-P9   low      The 30 % aim holds by only 1.6 mW on the      The plan gives each row's expected saving, says   this plan; power table of
-              first list, which any growth of the tree      that the 30 % aim is not reached by the list      the tree trial (to come)
-              takes, and the list held 212 gates, not about alone, and counts the gates.
-              230.
+P9   low      The 30 % aim holds by only 1.6 mW on the      The plan takes the measured load shares of the    this plan; power table of
+              first list, which any growth of the tree      power table: 198 gates reach the 20 % cut with    the tree trial (to come)
+              takes, and the list held 212 gates, not about under 1 mW to spare, and all 446 paying gates
+              230.                                          save 56 mW, 3 mW short of the 30 % aim.
 P10  low      Every gate is open in scan shift, which is    ``make power-shift`` on each trial, and the       ``make power-shift`` (to
               estimated at 161 mW, above the 157.3 mW that  integration notes give shift power beside the     come)
               the workload is to reach, while the static    workload's.

@@ -42,29 +42,18 @@ load shares come from the schedules and from the workload's activity (power tabl
 its gate when it loads in under about 90 % of cycles. The plan gates words of 32 bits and more whose load share is
 under 50 %.
 
-Expected saving, by row of the gate list below: each row's clock pins and leaf share from the power table, times the
-share of cycles in which its words do not load by their schedules (gross, before the gates' own power; the RLS
-words are taken at a tenth of cycles loading):
+The load shares measured from the workload's activity (power table, sections Load shares and Budget) settle the
+budget. Word gates on the 94 words that save most, 198 gates at one gate for each select, save 40.2 mW after 2.0 mW
+for the gates themselves, which brings the workload to 156.4 mW: the 20 % cut with under 1 mW to spare. Every word
+whose gate pays, 253 words with 446 gates, saves 56.0 mW (140.6 mW), 3 mW short of the 30 % aim. A gate costs
+9.75 uW while closed (its own clock pin and the leaf buffer that feeds it).
 
-=========================================== ========= ==========
-Words                                       Gates     Saving, mW
-=========================================== ========= ==========
-lane weight taps                            48        about 16
-lane older-tap sums                         12        about 7
-lane error, scaled error, update error      36        about 8
-profile stage difference and data           12        about 5.5
-profile stage bin 0 and request data        24        about 5.5
-profile stage launch data                   12        about 2.5
-RLS engine P matrix, pi, gain               about 20  about 8
-all                                         about 164 about 52
-=========================================== ========= ==========
-
-Less about 1.2 mW for the gates, that is about 51 mW or 26 % of the workload, so the 20 % (at most 157.3 mW) is
-expected with about 11 mW to spare. The 30 % aim (at most 137.6 mW) is not reached by this list alone: it needs
-the words that the review moved out (about 9.4 mW), enables on registers that load in every cycle today, or less
-data toggling, and each of those has a cost named in the review rows P2, P5, P6 and P8
-(``doc/design_review.rst``). Every figure holds only if the tree below and above the gates grows by less than the
-spare, which the tree trial measures first.
+So the gates alone reach the 20 % cut only narrowly. The plan therefore also counts on the selectors that the
+gates remove (part of the 50.7 mW of logic, not yet measured) and on the launch data enable below, and the tree
+trial must show the tree's growth, against which there is no other margin. The 30 % aim needs enables on registers
+that load in every cycle today (receive, port and read data, 14.2 mW as a bound), which the review moved out for
+the port group skew and the SRAM read path (rows P2, P5 and P6 of ``doc/design_review.rst``), or less toggling in
+the idle arithmetic, which is not measured.
 
 Gates
 -----
@@ -102,7 +91,9 @@ RLS engine P matrix, pi, gain              about  about the whole load condition
                                            1,400  20    cycles, restart, reload and bound events
 ========================================== ====== ===== ======================================================
 
-That is about 164 word gates beside the 33 of today, and about 7,900 register bits behind them. The input stage's
+That is about 164 word gates beside the 33 of today, and about 7,900 register bits behind them, close to the 94
+words and 198 gates of the measured budget, which counts a gate for each select where this list shares one gate
+between the two parts of a word (row P1). The input stage's
 receive data, the output stage's port data, the profile stage's read data and the lane operand registers stay on
 their unit gates (review rows P2, P5, P6 and P8).
 
