@@ -30,6 +30,7 @@ Date         Commit     Stage        WNS ns  TNS ns    Hold ns   Overflow   DRC 
 2026-12-25   ae7c24a    ECO sign-off +0.041  0         +0.101    none [6]   0 [4]     2.491 cells  release_2_0.rst
 2026-12-26   c8c07bf    sign-off     +0.236  0         +0.101    none [3]   0 [4]     2.315 cells  release_2_0_1.rst
 2026-12-26   c8c07bf    ECO sign-off +0.041  0         +0.101    none [6]   0 [4]     2.491 cells  release_2_0_1.rst
+2026-12-26   41008f0    final [11]   +0.176  0         +0.097    none [3]   0 [11]    2.291 cells  power_trial_tree.rst
 ============ ========== ============ ======= ========= ========= ========== ========= ============ =====================
 
 [1] Run 8 of the placement record, ideal clocks. [2] Congestion estimate of the placer, no global route.
@@ -42,6 +43,8 @@ changes (d00f016) and on the first layout of release 2.0's frozen RTL (348b48c),
 target.
 [8] Run 8 of the clock tree attempts; the attempts before it are in the same record. [9] Router DRC; slack from
 the router's extraction with the sign-off corners' rules.
+[11] Tree trial of the power recovery's word clock gates, not for release. Router DRC; slack from the flow's final
+stage on the extraction that sign-off makes.
 
 ``signoff.csv`` beside this file is written by the sign-off command's ``--record`` option. The rows of the frozen
 layout (``rasbora_loc``) come from the whole run with ``--record`` on commit ``f0a289c``, and those of the late kit
