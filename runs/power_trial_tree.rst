@@ -1,7 +1,7 @@
 Clock tree trial of the power recovery
 ======================================
 
-The RTL of commit ``41008f0`` puts the 159 word gates of the power recovery plan (Power recovery for release 2.1,
+The trial RTL (commit ``41008f0`` on the branch ``power-trial``, not merged into main)  puts the 159 word gates of the power recovery plan (Power recovery for release 2.1,
 section Gates) beside release 2.0.1's 33 unit gates, 192 gates in all. Each word gate is a ``clock_gate`` on the
 ungated clock with ``scan_en`` as test input. The locked bench passes on this RTL in all 11 runs (sign-off's
 ``design`` and ``bench`` groups, 523 s) and the six-lane bench passes. We laid it out once with the unchanged flow
