@@ -13,8 +13,10 @@ module config_crossing #(
   input  logic             snapshot_valid,
   input  logic             clk,
   input  logic             rst_n,
+  output logic             copy_taken,
   output logic [WIDTH-1:0] received,
-  output logic             received_valid
+  output logic             received_valid,
+  output logic             received_new
 );
 
   logic             load_q;
@@ -26,6 +28,7 @@ module config_crossing #(
   logic             capture;
   logic [WIDTH-1:0] received_q;
   logic             received_valid_q;
+  logic             received_new_q;
 
   // Ring side
   sync_cell #(.WIDTH(1)) u_acknowledge_sync (
@@ -57,6 +60,9 @@ module config_crossing #(
     end
   end
 
+  // The core has taken the held word
+  assign copy_taken = request_q && acknowledge_ring;
+
   // Core side
   sync_cell #(.WIDTH(1)) u_request_sync (
     .clk   (clk),
@@ -72,8 +78,10 @@ module config_crossing #(
       acknowledge_q    <= 1'b0;
       received_q       <= '0;
       received_valid_q <= 1'b0;
+      received_new_q   <= 1'b0;
     end else begin
-      acknowledge_q <= request_core;
+      acknowledge_q  <= request_core;
+      received_new_q <= capture;
       if (capture) begin
         received_q       <= hold_q;
         received_valid_q <= 1'b1;
@@ -83,5 +91,6 @@ module config_crossing #(
 
   assign received       = received_q;
   assign received_valid = received_valid_q;
+  assign received_new   = received_new_q;
 
 endmodule

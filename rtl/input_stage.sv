@@ -1,7 +1,8 @@
 // Input stage of the core: west port registers, sample acceptance and the settings of each sample.
 // A reference sample is accepted when the core is ready and the previous accepted one lies at least
 // MIN_SPACING cycles back. The received configuration is applied at every chirp_start and once at ready,
-// and each accepted sample leaves a one-cycle bundle of its position, settings and lane enables.
+// and each accepted sample leaves a one-cycle bundle of its position, settings and lane enables. A received
+// copy whose request flag is set restarts the RLS at chirp_start if its token differs from the applied one.
 
 module input_stage #(
   parameter int LANES = 12
@@ -14,8 +15,9 @@ module input_stage #(
   input  logic [31:0]      ref_data,
   input  logic             chirp_start,
   input  logic             chirp_cal,
-  input  logic [58:0]      config_received,
+  input  logic [59:0]      config_received,
   input  logic             config_received_valid,
+  input  logic             config_received_new,
   input  logic             profile_cleared,
   input  logic             saturation_event,
   input  logic             rls_bound_event,
@@ -41,6 +43,7 @@ module input_stage #(
   output logic [LANES-1:0] lane_clock_enable,
   output logic             ready,
   output logic             applied_token,
+  output logic             applied_token_valid,
   output logic [4:0]       event_pulse
 );
 
@@ -107,8 +110,8 @@ module input_stage #(
   logic [LANES-1:0] lane_enable;
   logic [11:0]      channel_enable;
 
-  assign effective = chirp_now ? config_received : applied_q;
-  assign restart_now = restart_pending_q | (chirp_now & (effective[1] != applied_q[1]));
+  assign effective = chirp_now ? config_received[58:0] : applied_q;
+  assign restart_now = restart_pending_q | (chirp_now & config_received[59] & (effective[1] != applied_q[1]));
   assign pos_zero = chirp_now | zero_next_q;
   assign position = pos_zero ? 8'd0 : next_pos_q;
   assign length = effective[54:46];
@@ -137,12 +140,15 @@ module input_stage #(
       cal_flag_q <= 1'b0;
     end else if (becoming_ready) begin
       ready_q <= 1'b1;
-      applied_q <= config_received;
+      applied_q <= config_received[58:0];
       zero_next_q <= 1'b1;
     end else if (ready_q) begin
       if (chirp_now) begin
-        applied_q <= config_received;
+        applied_q <= config_received[58:0];
         cal_flag_q <= chirp_cal_q;
+      end else if (config_received_new & !config_received[59]) begin
+        // A copy without a request brings the ring side's token at once
+        applied_q[1] <= config_received[1];
       end
       zero_next_q <= accept ? following == 8'd0 : chirp_now | zero_next_q;
       restart_pending_q <= !accept & restart_now;
@@ -281,6 +287,7 @@ module input_stage #(
   assign sample_lane_clear = sample_lane_clear_q;
   assign ready = ready_q;
   assign applied_token = applied_q[1];
+  assign applied_token_valid = ready_q;
   assign event_pulse = event_q;
 
 endmodule

@@ -83,12 +83,15 @@ module rasbora_loc #(
   logic [15:0] reg_read_data;
   logic        reg_read_error;
   logic        reg_write_error;
-  logic [58:0] config_snapshot;
+  logic [59:0] config_snapshot;
   logic        config_snapshot_valid;
+  logic        config_copy_taken;
   logic [4:0]  status_events_ring;
   logic        applied_token_ring;
+  logic        applied_token_valid_ring;
   logic [5:0]  update_cycles_ring;
   logic        status_valid_ring;
+  logic        status_new_ring;
 
   ring_slave #(.RING_NODE(RING_NODE)) u_ring_slave (
     .ring_clk(ring_clk),
@@ -118,28 +121,35 @@ module rasbora_loc #(
     .write_error(reg_write_error),
     .snapshot(config_snapshot),
     .snapshot_valid(config_snapshot_valid),
+    .copy_taken(config_copy_taken),
     .event_delivered(status_events_ring),
     .applied_token(applied_token_ring),
+    .applied_token_valid(applied_token_valid_ring),
     .update_cycles(update_cycles_ring),
-    .status_valid(status_valid_ring)
+    .status_valid(status_valid_ring),
+    .status_new(status_new_ring)
   );
 
   // crossings
-  logic [58:0] config_received;
+  logic [59:0] config_received;
   logic        config_received_valid;
+  logic        config_received_new;
   logic [4:0]  event_pulse;
   logic        applied_token;
+  logic        applied_token_valid;
   logic [5:0]  update_cycles;
 
-  config_crossing #(.WIDTH(59)) u_config_crossing (
+  config_crossing #(.WIDTH(60)) u_config_crossing (
     .ring_clk(ring_clk),
     .ring_rst_n(ring_sync_rst_n),
     .snapshot(config_snapshot),
     .snapshot_valid(config_snapshot_valid),
+    .copy_taken(config_copy_taken),
     .clk(clk_config),
     .rst_n(core_rst_n),
     .received(config_received),
-    .received_valid(config_received_valid)
+    .received_valid(config_received_valid),
+    .received_new(config_received_new)
   );
 
   status_crossing u_status_crossing (
@@ -147,13 +157,16 @@ module rasbora_loc #(
     .rst_n(core_rst_n),
     .event_pulse(event_pulse),
     .applied_token(applied_token),
+    .applied_token_valid(applied_token_valid),
     .update_cycles(update_cycles),
     .ring_clk(ring_clk),
     .ring_rst_n(ring_sync_rst_n),
     .event_delivered(status_events_ring),
     .applied_token_ring(applied_token_ring),
+    .applied_token_valid_ring(applied_token_valid_ring),
     .update_cycles_ring(update_cycles_ring),
-    .received_valid(status_valid_ring)
+    .received_valid(status_valid_ring),
+    .received_new(status_new_ring)
   );
 
   // input stage
@@ -193,6 +206,7 @@ module rasbora_loc #(
     .chirp_cal(chirp_cal),
     .config_received(config_received),
     .config_received_valid(config_received_valid),
+    .config_received_new(config_received_new),
     .profile_cleared(&profile_cleared),
     .saturation_event(|lane_saturation),
     .rls_bound_event(rls_bound_event),
@@ -218,6 +232,7 @@ module rasbora_loc #(
     .lane_clock_enable(lane_clock_enable),
     .ready(ready),
     .applied_token(applied_token),
+    .applied_token_valid(applied_token_valid),
     .event_pulse(event_pulse)
   );
 

@@ -1,8 +1,10 @@
 // Ring-side registers, the configuration snapshot and the status return.
 // Writes come from the ring slave as one-cycle strobes and take effect at once,
-// with the clamps of the register table. The restart request is kept as a
-// pending bit, and the snapshot carries the core's returned token flipped by
-// it, so the core sees a changed token only while software asks for a restart.
+// with the clamps of the register table. A restart request is kept as a pending
+// bit. The snapshot carries it as a request flag beside a token, the ring
+// side's own base token flipped by the request, and the core restarts only on a
+// flagged copy whose token differs from its own. Unflagged copies set the core's
+// token to the base, so a reset of either side can never start a restart.
 
 module register_file #(
   parameter int LANES = 12
@@ -15,12 +17,15 @@ module register_file #(
   output logic [15:0] read_data,
   output logic        read_error,
   output logic        write_error,
-  output logic [58:0] snapshot,
+  output logic [59:0] snapshot,
   output logic        snapshot_valid,
+  input  logic        copy_taken,
   input  logic [4:0]  event_delivered,
   input  logic        applied_token,
+  input  logic        applied_token_valid,
   input  logic [5:0]  update_cycles,
-  input  logic        status_valid
+  input  logic        status_valid,
+  input  logic        status_new
 );
 
   localparam logic [3:0]  ADDRESS_CONTROL       = 4'd0;
@@ -43,9 +48,11 @@ module register_file #(
   logic [8:0]       chirp_length_q;
   logic [3:0]       profile_shift_q;
   logic [4:0]       status_q;
-  logic             token_seen_q;
-  logic             status_seen_q;
-  logic             token_changed;
+  logic             base_token_q;
+  logic [1:0]       sync_step_q;
+  logic             synced;
+  logic             request_live;
+  logic             token_returned;
   logic             restart_request;
   logic [11:0]      lane_enable_field;
 
@@ -122,20 +129,40 @@ module register_file #(
   end
 
   // Restart request
-  // The returned token is compared only after a first status copy, because the
-  // copy that follows a ring reset replaces the reset value of applied_token.
-  assign token_changed   = status_seen_q && (applied_token != token_seen_q);
+  // After a ring reset the returned tokens may predate the core's latest
+  // restart, because the status word held in the crossing survives the reset and
+  // the core may still apply a request of the copy it holds. So no copy carries
+  // the request flag until the core has taken a copy made after the reset and
+  // two status words have arrived since. The second of them was loaded after
+  // the core took its token from that copy, and so is every later one.
+  assign synced          = sync_step_q == 2'd3;
+  assign request_live    = restart_pending_q && synced;
+  assign token_returned  = synced && status_new && applied_token_valid && (applied_token != base_token_q);
   assign restart_request = write_control && write_data[1] && !restart_pending_q;
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
+      sync_step_q <= 2'd0;
+    end else if (sync_step_q == 2'd0) begin
+      if (copy_taken) begin
+        sync_step_q <= 2'd1;
+      end
+    end else if (!synced && status_new) begin
+      sync_step_q <= sync_step_q + 2'd1;
+    end
+  end
+
+  // The core's token differs from the base only after it applied the pending
+  // request, or after a core reset met it, so that clears the request.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
       restart_pending_q <= 1'b0;
-      token_seen_q      <= 1'b0;
-      status_seen_q     <= 1'b0;
-    end else begin
-      restart_pending_q <= (restart_pending_q && !token_changed) || restart_request;
-      token_seen_q      <= applied_token;
-      status_seen_q     <= status_valid;
+      base_token_q      <= 1'b0;
+    end else if (token_returned && restart_pending_q) begin
+      restart_pending_q <= 1'b0;
+      base_token_q      <= applied_token;
+    end else if (restart_request) begin
+      restart_pending_q <= 1'b1;
     end
   end
 
@@ -165,14 +192,15 @@ module register_file #(
     lane_enable_field[LANES-1:0] = lane_enable_q;
   end
 
-  // The pending bit clears one cycle after the returned token changes, so the
-  // token of that cycle is masked to avoid a second restart.
-  assign snapshot = {profile_shift_q,
+  // Base and request change in one edge when a request is met, so the token
+  // field stays the same across it.
+  assign snapshot = {request_live,
+                     profile_shift_q,
                      chirp_length_q,
                      learn_rate_q,
                      forgetting_q,
                      lane_enable_field,
-                     applied_token ^ (restart_pending_q && !token_changed),
+                     base_token_q ^ request_live,
                      bypass_q};
 
   assign snapshot_valid = status_valid;

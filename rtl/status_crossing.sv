@@ -1,21 +1,25 @@
 // Status return from clk to ring_clk.
 // Core events collect in pending bits. Each handshake moves the pending bits,
-// the applied restart token and the RLS cycle count into a holding register,
-// and the ring side takes the word on the synchronized request edge. A bit
-// therefore leaves the core exactly once and is delivered as a one-cycle pulse.
+// the applied restart token with its valid flag and the RLS cycle count into a
+// holding register, and the ring side takes the word on the synchronized
+// request edge. A bit therefore leaves the core exactly once and is delivered
+// as a one-cycle pulse.
 
 module status_crossing (
   input  logic       clk,
   input  logic       rst_n,
   input  logic [4:0] event_pulse,
   input  logic       applied_token,
+  input  logic       applied_token_valid,
   input  logic [5:0] update_cycles,
   input  logic       ring_clk,
   input  logic       ring_rst_n,
   output logic [4:0] event_delivered,
   output logic       applied_token_ring,
+  output logic       applied_token_valid_ring,
   output logic [5:0] update_cycles_ring,
-  output logic       received_valid
+  output logic       received_valid,
+  output logic       received_new
 );
 
   logic [4:0] pending_q;
@@ -23,6 +27,7 @@ module status_crossing (
   logic       request_q;
   logic [4:0] hold_events_q;
   logic       hold_token_q;
+  logic       hold_token_valid_q;
   logic [5:0] hold_cycles_q;
   logic       acknowledge_core;
   logic       request_ring;
@@ -30,8 +35,10 @@ module status_crossing (
   logic       capture;
   logic [4:0] delivered_q;
   logic       token_q;
+  logic       token_valid_q;
   logic [5:0] cycles_q;
   logic       received_valid_q;
+  logic       received_new_q;
 
   // Core side
   sync_cell #(.WIDTH(1)) u_acknowledge_sync (
@@ -64,7 +71,8 @@ module status_crossing (
   always_ff @(posedge clk) begin
     if (load_q) begin
       hold_events_q <= pending_q | event_pulse;
-      hold_token_q  <= applied_token;
+      hold_token_q       <= applied_token;
+      hold_token_valid_q <= applied_token_valid;
       hold_cycles_q <= update_cycles;
     end
   end
@@ -84,13 +92,17 @@ module status_crossing (
       acknowledge_q    <= 1'b0;
       delivered_q      <= '0;
       token_q          <= 1'b0;
+      token_valid_q    <= 1'b0;
       cycles_q         <= '0;
       received_valid_q <= 1'b0;
+      received_new_q   <= 1'b0;
     end else begin
-      acknowledge_q <= request_ring;
-      delivered_q   <= capture ? hold_events_q : '0;
+      acknowledge_q  <= request_ring;
+      delivered_q    <= capture ? hold_events_q : '0;
+      received_new_q <= capture;
       if (capture) begin
         token_q          <= hold_token_q;
+        token_valid_q    <= hold_token_valid_q;
         cycles_q         <= hold_cycles_q;
         received_valid_q <= 1'b1;
       end
@@ -98,8 +110,10 @@ module status_crossing (
   end
 
   assign event_delivered    = delivered_q;
-  assign applied_token_ring = token_q;
-  assign update_cycles_ring = cycles_q;
-  assign received_valid     = received_valid_q;
+  assign applied_token_ring       = token_q;
+  assign applied_token_valid_ring = token_valid_q;
+  assign update_cycles_ring       = cycles_q;
+  assign received_valid           = received_valid_q;
+  assign received_new             = received_new_q;
 
 endmodule

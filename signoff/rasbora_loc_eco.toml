@@ -117,7 +117,7 @@ reason = "four-phase handshake: request and acknowledge each cross through a two
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_crossing.hold_q", "u_status_crossing.hold_events_q", "u_status_crossing.hold_token_q",
-        "u_status_crossing.hold_cycles_q"]
+        "u_status_crossing.hold_token_valid_q", "u_status_crossing.hold_cycles_q"]
 reason = "held words, taken only when the synchronized request is high and the acknowledge is low"
 
 [[crossing]]
