@@ -37,6 +37,12 @@ module rasbora_loc #(
   localparam int CHANNELS_PER_LANE = 12 / LANES;
   localparam int NORTH_LANES = LANES / 2;
 
+  // Lane count
+  // Only 12 and 6 lanes share the twelve channels evenly, so elaboration stops on any other value.
+  if (LANES != 12 && LANES != 6) begin : g_lanes_check
+    $fatal(1, "rasbora_loc: LANES is %0d, but only 12 and 6 are supported", LANES);
+  end
+
   // clock gates of the free-running units
   logic clk_reset;
   logic clk_input;
