@@ -21,9 +21,7 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# Scan shift
-# Every flip-flop takes its scan input and every clock gate is held open.
-set_case_analysis 1 [get_ports scan_en]
+# Scan mode
 # The reset synchronizers are bypassed, so the tester drives every reset from the pins.
 set_case_analysis 1 [get_ports scan_mode]
 
@@ -49,6 +47,20 @@ set_input_delay {*}$ring -max 10.0 [get_ports {scan_in[16]}]
 set_input_delay {*}$ring -min 0.0 [get_ports {scan_in[16]}]
 set_output_delay {*}$ring -max 10.0 [get_ports {scan_out[16]}]
 set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[16]}]
+
+# Scan enable
+# scan_en is timed here rather than held at 1, since it switches between the shift and capture cycles of this mode.
+# It reaches every scan flop's scan enable and every clock gate's test enable, in both domains, so it has a delay
+# against each clock. The budget is that of the core clock's west inputs. It leaves the long scan_en tree room to
+# reach the falling-edge SRAM launch registers, which take it half a shift period after the edge that launched it.
+set_input_delay {*}$core -max 2.5 [get_ports scan_en]
+set_input_delay {*}$core -min 0.0 [get_ports scan_en]
+set_input_delay {*}$ring -max 2.5 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring -min 0.0 -add_delay [get_ports scan_en]
+# Each of the two delays times the domain of its own clock. scan_en is no crossing, so the pairs of one clock's
+# delay with the other clock's registers are cut, which keeps them out of the crossings' bound below.
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # Functional ports
 # They keep their functional budgets, so the same output registers meet both modes.

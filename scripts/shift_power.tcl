@@ -12,6 +12,8 @@ report_parasitic_annotation
 # register for its mean arrival, which power does not need. The clocks are propagated here instead.
 source $::env(SDC)
 set_propagated_clock [all_clocks]
+# The shift constraints time scan_en, so the shift cycles themselves are held here.
+set_case_analysis 1 [get_ports scan_en]
 
 # Activity
 # Every register and SRAM output toggles in half the shift cycles (TOGGLES sets another share), the scan inputs too,

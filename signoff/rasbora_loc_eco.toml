@@ -76,6 +76,13 @@ name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 10.0]
 
+# scan_en is timed in shift mode, where it switches between shift and capture cycles, with the budget of the core
+# clock's west inputs.
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+
 # In shift mode the functional ports keep their functional budgets.
 [[timing.port]]
 name = ["rx_*", "ref_*", "chirp_*"]
