@@ -15,7 +15,9 @@ Parameters
 Parameter     Default  Meaning
 ============= ======== ===============================================================================
 ``LANES``     12       Canceller lanes. 12 gives one channel per lane. 6 gives two channels per lane,
-                       and the sample rate is then at most 5 MSPS (one sample every 32 cycles).
+                       and the sample rate is then at most 5 MSPS (one sample every 32 cycles). At 6
+                       lanes, lane l serves channels 2l and 2l+1, and ``lane_enable`` bit l enables
+                       both.
 ``RING_NODE`` 1        Node number of this block on the register ring (0 to 15).
 ============= ======== ===============================================================================
 
