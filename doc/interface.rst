@@ -176,9 +176,10 @@ Addr Name                Bits         Reset      Description
 2    ``forgetting``      [15:0]       0xFF00     Forgetting factor lambda = value / 2^16. A write below 0xE000
                                                  (0.875) stores 0xE000
 3    ``learn_rate``      [15:0]       0x8000     Learn rate mu = value / 2^16
-4    ``chirp_length``    [8:0]        256        Samples per chirp. A write of 0 stores 1, above 256 stores 256
+4    ``chirp_length``    [8:0]        256        Samples per chirp. A write of 0 stores 1, above 256 stores 256.
+                                                 The clamp acts on the whole 16-bit value written
 5    ``profile_shift``   [3:0]        4          Leak of the profile average. A write of 0 stores 1, above 8
-                                                 stores 8
+                                                 stores 8. The clamp acts on the whole 16-bit value written
 6    ``status``          [4:0]        0          Sticky error flags, write one to clear (see below)
 7    ``id``              [15:0]       0x4C01     Block and version, read only
 8    ``update_cycles``   [5:0]        0          Cycles of the last completed RLS update, from its start to the
