@@ -194,7 +194,8 @@ Bit Status flag    Set when
 0   spacing        A reference sample came less than 16 cycles (32 with 6 lanes) after the previous accepted one
 1   alignment      An ``rx_valid`` came without an accepted reference sample, or an enabled channel had no sample
                    in an accepted cycle
-2   saturation     A corrected sample was saturated
+2   saturation     The error e of a present sample of an enabled lane was clipped to 16 bits, also in bypass.
+                   A clipped d - p alone does not set it
 3   rls_bound      The RLS engine reloaded or saturated its inverse correlation matrix, or discarded an update
 4   dropped        A reference sample came while the block was not ready
 === ============== ==============================================================================================
