@@ -183,7 +183,9 @@ Addr Name                Bits         Reset      Description
 6    ``status``          [4:0]        0          Sticky error flags, write one to clear (see below)
 7    ``id``              [15:0]       0x4C01     Block and version, read only
 8    ``update_cycles``   [5:0]        0          Cycles of the last completed RLS update, from its start to the
-                                                 finished gain vector, read only
+                                                 finished gain vector, read only. 0 from the first status copy
+                                                 after a core reset until an update completes, and after a ring
+                                                 reset until the next status copy
 ==== =================== ============ ========== ================================================================
 
 Bits that the table does not name read as zero and ignore writes.
