@@ -127,7 +127,8 @@ header     [10:4]    Reserved, ignored and forwarded unchanged
 header     [3:0]     Register address
 data0      [15:0]    Write value, or the read value filled in by the addressed node
 data1      [15]      Done, set by the addressed node when the access has taken effect
-data1      [14]      Error, set together with done for an unknown address or a write to a read-only register
+data1      [14]      Error, set together with done for an unknown address or a write to a read-only
+                     register. The addressed node writes both bits, whatever data1 brings
 data1      [13:0]    Forwarded unchanged
 ========== ========= ==================================================================================
 
