@@ -150,7 +150,8 @@ Frames out of the ordinary
 Case                                            Outcome
 =============================================== =====================================================================
 Frame for another node                          Forwarded unchanged
-Frame cut by a new start                        No effect, forwarded unchanged; the new header starts a new frame
+Frame cut by a new start                        No effect and no done. The data0 of a read that has already left
+                                                carries the register value. The new header starts a new frame
 Frame cut by a ring reset                       Words during the reset are lost; later words of the cut frame have no
                                                 start before them, so they are forwarded unchanged with no effect
 Data word with no header before it              Forwarded unchanged, no effect
