@@ -105,11 +105,11 @@ a source that waits 1024 ``clk`` cycles is always safe.
 Pass-through bus
 ----------------
 
-``bus_out_valid``, ``bus_out_last`` and ``bus_out_data`` are ``bus_in_valid``, ``bus_in_last`` and
-``bus_in_data`` delayed by exactly two ``clk`` cycles. The bus has no flow control. The core reset clears the
-valid and last stages, so a transfer that is in the pipe or arrives while ``rst_n`` is low is lost, and
-``bus_out_valid`` is low from the assertion of the reset until two cycles after its release. The data stages are
-not reset.
+``bus_out_valid``, ``bus_out_last`` and ``bus_out_data`` are ``bus_in_valid``, ``bus_in_last`` and ``bus_in_data``
+delayed by exactly two ``clk`` cycles. ``bus_out_data`` is defined only while ``bus_out_valid`` is high. The bus has
+no flow control. The core reset clears the valid and last stages, so a transfer that is in the pipe or arrives while
+``rst_n`` is low is lost, and ``bus_out_valid`` is low from the assertion of the reset until two cycles after its
+release. The data stages are not reset.
 
 Register ring
 -------------
