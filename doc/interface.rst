@@ -99,8 +99,9 @@ Startup
 
 After ``rst_n`` is released, every profile stage writes zero to its 256 bins, and the core waits for a copy of the
 registers from the ring side. Only then is the block ready. Until then reference samples are dropped and
-``status.dropped`` is set. The specification gives the worst-case time from the release of ``rst_n`` to ready;
-a source that waits 1024 ``clk`` cycles is always safe.
+``status.dropped`` is set. The specification gives the worst-case time to ready. A source that waits 1024
+``clk`` cycles after ``rst_n``, and at least 8 ``ring_clk`` plus 9 ``clk`` cycles after the later release of
+``rst_n`` and ``ring_rst_n``, is always safe.
 
 Pass-through bus
 ----------------
