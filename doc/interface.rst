@@ -101,7 +101,8 @@ After ``rst_n`` is released, every profile stage writes zero to its 256 bins, an
 registers from the ring side. Only then is the block ready. Until then reference samples are dropped and
 ``status.dropped`` is set. The specification gives the worst-case time to ready. A source that waits 1024
 ``clk`` cycles after ``rst_n``, and at least 8 ``ring_clk`` plus 9 ``clk`` cycles after the later release of
-``rst_n`` and ``ring_rst_n``, is always safe.
+``rst_n`` and ``ring_rst_n``, is always safe. Until the first ``chirp_start``, the samples after ready form a
+chirp from bin 0 that is not a calibration chirp.
 
 Pass-through bus
 ----------------
