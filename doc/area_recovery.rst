@@ -8,11 +8,11 @@ record of release 1.1 (``runs/area_release_1_1.rst``) splits those 2.734 mm2 by 
 of it once the scan swap has made every flop a scan flop (18,393 flops, 63.5 um2 each), the multipliers 22 %, and
 buffers that layout adds 7.5 %.
 
-This plan removes registers and logic at their causes. It changes no function, no arithmetic rule and no output
-bit, and it keeps every target of the specification: latency at most 14 cycles (it stays 11, and 13 at six lanes),
-the RLS update within 32 cycles (the gain still leaves 24 cycles after the start), one sample every 16 cycles per
-lane, full scan, clock gating per lane, and 6 to 12 lanes. The sections of the specification that change are named
-with each item.
+This plan removes registers and logic at their causes. It changes no function, no arithmetic rule and no output bit,
+and it keeps every target of the specification: latency at most 14 cycles (it stays 11, and 13 at six lanes), the
+RLS update within 32 cycles (the gain still leaves 24 cycles after the start), one sample every 16 cycles per lane,
+full scan, clock gating per lane, and the lane counts of 12 and 6 (the only two that the design builds). The
+sections of the specification that change are named with each item.
 
 Changes to the RTL
 ------------------

@@ -17,7 +17,7 @@ Parameter     Default  Meaning
 ``LANES``     12       Canceller lanes. 12 gives one channel per lane. 6 gives two channels per lane,
                        and the sample rate is then at most 5 MSPS (one sample every 32 cycles). At 6
                        lanes, lane l serves channels 2l and 2l+1, and ``lane_enable`` bit l enables
-                       both.
+                       both. Elaboration stops with an error for any other value.
 ``RING_NODE`` 1        Node number of this block on the register ring (0 to 15).
 ============= ======== ===============================================================================
 
@@ -155,7 +155,8 @@ Frame for another node                          Forwarded unchanged
 Frame cut by a new start                        No effect and no done. The data0 of a read that has already left
                                                 carries the register value. The new header starts a new frame
 Frame cut by a ring reset                       Words during the reset are lost; later words of the cut frame have no
-                                                start before them, so they are forwarded unchanged with no effect
+                                                start before them, so they are forwarded unchanged with no effect. The
+                                                data0 of a read that has already left carries the register value
 Data word with no header before it              Forwarded unchanged, no effect
 Words after data1 and before the next start     Forwarded unchanged, no effect
 Read of an unknown address                      data0 forwarded unchanged, data1 gets done and error
@@ -275,9 +276,13 @@ alone            on with the copy that it holds until the next ``chirp_start`` a
 Both             The block starts as after power-up.
 ================ =========================================================================================
 
-After a ring reset alone the ring side sends no copy to the core until the core has reported its state back once.
-A restart request therefore never appears or disappears through a ring reset, and a request that was pending when
-the ring was reset is dropped.
+A restart request that is pending on the ring side when the ring is reset is dropped, and ``control[1]`` reads 0.
+If the core already holds a copy with that request, the request is applied once at a ``chirp_start`` that comes
+before the first copy sent after the reset, and dropped otherwise. Which of the two happens is free. A reset of
+either side never restarts the RLS by itself, apart from the restart that a core reset is. A request that is pending
+when the core is reset is met by that reset, or applied once at the first ``chirp_start`` after the core is ready.
+After a ring reset a new request waits, with ``control[1]`` reading 1, until the core has taken a copy sent after
+the reset and two status copies have come back since. It then takes effect as any other write.
 
 Scan
 ----

@@ -25,7 +25,8 @@ level at 130 nm. No partition is hardened.
 Item                                  Name
 ===================================== =========================================================================
 Top module and level                  ``rasbora_loc``
-Sizing parameter                      ``LANES`` = 12 (6 is the other legal value)
+Sizing parameter                      ``LANES`` = 12 (6 is the other legal value, and elaboration stops on any
+                                      other)
 Core clock, ring clock                ``clk`` (6.25 ns), ``ring_clk`` (40 ns), asynchronous to each other
 Modes                                 ``func`` (both clocks at speed), ``shift`` (scan shift, both at 40 ns)
 Resets                                ``rst_n`` (core), ``ring_rst_n`` (ring), active low, asynchronous
@@ -335,7 +336,8 @@ Sample acceptance
 
 The core is ready once the synchronized core reset is released, every profile stage has cleared its 256 bins, and
 the first configuration copy since the core reset has arrived. At that point the received copy is applied as if a
-chirp had started, except that no restart is made and the applied restart token simply takes the received value.
+chirp had started, except that no restart is made, no ``chirp_cal`` is read (the chirp is no calibration chirp) and
+the applied restart token simply takes the received value.
 The next accepted sample then has position 0.
 
 A reference word is accepted when the core is ready and at least 16 * (12 / LANES) cycles have passed since the
@@ -346,7 +348,8 @@ reset. Receiver words count only in a cycle with an accepted reference word.
 received configuration, latches ``chirp_cal`` as the calibration flag of the chirp, and gives the next accepted sample
 (in the same cycle or later) position 0. If several strobes come before a sample, the last one counts. Without a
 strobe the position advances by one and wraps at the chirp length that is in effect. A restart is due when the
-received restart token differs from the applied one at a strobe, and it acts at the next accepted sample. A lane that
+received copy carries the restart request flag and a token that differs from the applied one at a strobe (see Restart
+request), and it acts at the next accepted sample. A lane that
 is enabled at a sample but was disabled at the previous one has its weights cleared at that sample, and so has every
 lane at a restart.
 
@@ -507,20 +510,40 @@ Restart request
 ~~~~~~~~~~~~~~~
 
 The register file keeps a pending bit, which ``control[1]`` reads. A write of 1 sets it when it is clear, and a write
-while it is set is ignored, even in the cycle in which the pending request completes. The token bit of every
-snapshot is the core's applied token, as the status crossing last returned it, inverted while the request is
-pending. The core restarts at ``chirp_start`` when the token that it receives differs from its applied one, and then
-copies it. The returned token then changes, which clears the pending bit.
+while it is set is ignored, even in the cycle in which the pending request completes. The register file also keeps a
+base token, the token that the core holds while no request is pending. Every snapshot carries a request flag and a
+token. The flag is set while a request is pending and the ring side is in step with the core (see below), and the
+token is the base token, inverted while the flag is set.
 
-A change of the returned token clears the pending bit whatever its cause. A core reset can therefore complete a
-pending request, which is right because the core starts from a restarted state. At ready the core copies the
-received token (a restart there changes nothing).
+The core keeps an applied token. It restarts at ``chirp_start`` when the received copy has the flag set and a token
+that differs from the applied one, and then copies the token. A copy without the flag never restarts the core. Its
+token becomes the applied token as soon as the copy arrives, so the core follows the ring side's base token. At
+ready the core copies the received token and makes no restart.
+
+Each status word carries the applied token and whether the core is ready. While a request is pending, a returned
+token of a ready core that differs from the base token clears the pending bit and becomes the new base token. The
+pending bit and the base token change on the same ``ring_clk`` edge, so the token field of the snapshot stays the
+same across it, and no later copy asks for a second restart. While no request is pending the returned token is not
+used.
+
+A core reset can meet a pending request. The core becomes ready with the token of the copy that it holds, which may be
+a flagged one, and it starts from a restarted state anyway. A request that is pending when the core becomes ready is
+therefore either met by that start or applied at the first ``chirp_start`` after it, once.
+
+After a ring reset the base token is 0, and the two sides are out of step for a while. The core may still hold a
+flagged copy from before the reset and apply that request once at a ``chirp_start``, and the status crossing may
+deliver a word that was loaded before the reset, or before that restart. The ring side therefore sets no flag until
+the core has taken a copy made after the reset and two status words have arrived since. The second of those was
+loaded after the core had taken the copy and its token, and so was every later word. A request that is written in
+that time stays pending and is flagged afterwards. The copy made after the reset carries no flag, so the core takes
+its token without a restart, whatever the token that it held.
 
 Configuration copy
 ~~~~~~~~~~~~~~~~~~
 
-The snapshot has 59 bits: [0] bypass, [1] restart token, [13:2] ``lane_enable`` (bits above ``LANES``-1 zero),
-[29:14] ``forgetting``, [45:30] ``learn_rate``, [54:46] ``chirp_length``, [58:55] ``profile_shift``.
+The snapshot has 60 bits: [0] bypass, [1] restart token, [13:2] ``lane_enable`` (bits above ``LANES``-1 zero),
+[29:14] ``forgetting``, [45:30] ``learn_rate``, [54:46] ``chirp_length``, [58:55] ``profile_shift``, [59] restart
+request flag.
 
 The ring side loads the snapshot into a holding register and raises a request in the same cycle. The core side sees
 the request through a synchronizer, takes the held word into ``received`` and raises its acknowledge. When the
@@ -529,7 +552,6 @@ run back to back. ``received_valid`` rises with the first copy after a core rese
 only from a flip-flop that the reset clears, so a ring reset never changes a word that the core may be taking.
 
 After a ring reset the ring side starts no copy until the status crossing has delivered once (``snapshot_valid``).
-Before that it does not know the core's applied token, and a guessed token could start a restart.
 
 ============================================================ ========================= ===========================
 Figure                                                       Bound                     At nominal clocks
@@ -547,7 +569,8 @@ Status return
 ~~~~~~~~~~~~~
 
 Core events (spacing, alignment, saturation, rls_bound, dropped) are pulses. They collect in pending bits in the
-core. Each handshake moves the pending bits, together with the applied token and ``update_cycles``, into the holding
+core. Each handshake moves the pending bits, together with the applied token, the core's ready flag and
+``update_cycles``, into the holding
 register and clears them, and an event of that very cycle goes straight into the held word. The ring side raises
 ``event_delivered`` for one cycle with the held bits when it takes the word, and the register file ORs them into
 ``status``. Every event is thus delivered exactly once, and events on one bit between two loads are merged.
@@ -571,8 +594,10 @@ Reset            Effect on this part
 alone            and the ring inputs are ignored. The core keeps its copy and its ``received_valid``. Events that
                  the ring side had not yet taken are delivered after the release. An event taken just before the
                  reset is cleared with ``status``, and if the core had not yet seen the acknowledge it is delivered
-                 once more after the release. A pending restart request is dropped, and no restart is caused by the
-                 reset. The reset values reach the core within the bound below and are applied at the next
+                 once more after the release. A pending restart request is dropped. A request that the core
+                 already holds in its copy is applied once at a ``chirp_start`` before the first copy made after
+                 the reset arrives, or dropped if that copy comes first. No other restart is caused by the reset.
+                 The reset values reach the core within the bound below and are applied at the next
                  ``chirp_start``.
 Both             Both sides start from idle. Copies resume in both directions after the later release.
 ================ ================================================================================================
@@ -632,7 +657,7 @@ Clocks and modes
 Mode     clk          ring_clk            Case analysis
 ======== ============ =================== ===========================================================
 func     6.25 ns      40 ns               ``scan_en`` = 0, ``scan_mode`` = 0
-shift    40 ns        40 ns               ``scan_en`` = 1, ``scan_mode`` = 1
+shift    40 ns        40 ns               ``scan_mode`` = 1 (``scan_en`` is timed)
 ======== ============ =================== ===========================================================
 
 ``clk`` and ``ring_clk`` are asynchronous. Every signal that crosses between them goes through a two-flop
@@ -640,6 +665,12 @@ synchronizer, or is held data that a synchronized request or acknowledge qualifi
 maximum delay of one ``clk`` period (6.25 ns) that ignores clock latency, and have no hold check. The resets are
 asynchronous inputs, bounded the same way up to their synchronizers. Uncertainty is 190 ps for setup and 50 ps for
 hold, and 5 % derates apply early and late to cells and nets at every corner.
+
+In shift mode ``scan_en`` switches between the shift and the capture cycles, so it is timed there at every corner,
+for setup and hold, with an input delay of 2.5 ns (the budget of the west inputs) against each clock. Each delay
+times the registers of its own clock, and the paths from one clock's delay to the other clock's registers are false
+paths, because ``scan_en`` is no crossing. Its net reaches every scan flop and the test enable of every clock gate,
+and the falling-edge SRAM launch registers take it half a shift period after the edge that launched it.
 
 The layout flow times one view only, the functional constraints with ``scan_en`` left live so that the shift paths
 get hold repair. In that view ``scan_en`` has no setup check: it changes only in shift mode, where the shift
