@@ -24,12 +24,15 @@ module ring_tb;
   logic [15:0] reg_read_data;
   logic        reg_read_error;
   logic        reg_write_error;
-  logic [58:0] snapshot;
+  logic [59:0] snapshot;
   logic        snapshot_valid;
+  logic        copy_taken = 1'b0;
   logic [4:0]  event_delivered = '0;
   logic        applied_token = 1'b0;
+  logic        applied_token_valid = 1'b0;
   logic [5:0]  update_cycles = 6'd0;
   logic        status_valid = 1'b0;
+  logic        status_new = 1'b0;
 
   always #20 ring_clk = !ring_clk;
 
@@ -67,11 +70,14 @@ module ring_tb;
     .read_error      (reg_read_error),
     .write_error     (reg_write_error),
     .snapshot        (snapshot),
-    .snapshot_valid  (snapshot_valid),
-    .event_delivered (event_delivered),
-    .applied_token   (applied_token),
-    .update_cycles   (update_cycles),
-    .status_valid    (status_valid)
+    .snapshot_valid      (snapshot_valid),
+    .copy_taken          (copy_taken),
+    .event_delivered     (event_delivered),
+    .applied_token       (applied_token),
+    .applied_token_valid (applied_token_valid),
+    .update_cycles       (update_cycles),
+    .status_valid        (status_valid),
+    .status_new          (status_new)
   );
 
   // Reference model
@@ -87,8 +93,8 @@ module ring_tb;
   logic        model_write;
   logic [3:0]  model_address;
   logic [15:0] model_write_data;
-  logic        model_token_last;
-  logic        model_status_seen;
+  logic        model_base_token;
+  int          model_sync_step;
 
   logic        expect_valid;
   logic        expect_start;
@@ -100,6 +106,8 @@ module ring_tb;
   int done_frames = 0;
   int error_frames = 0;
   int cut_frames = 0;
+  int requests_taken = 0;
+  int requests_met = 0;
 
   task automatic model_reset();
     model_bypass        = 1'b0;
@@ -113,8 +121,8 @@ module ring_tb;
     model_frame         = 0;
     model_write         = 1'b0;
     model_address       = 4'd0;
-    model_token_last    = 1'b0;
-    model_status_seen   = 1'b0;
+    model_base_token    = 1'b0;
+    model_sync_step     = 0;
   endtask
 
   function automatic logic [15:0] model_read(input logic [3:0] address);
@@ -139,16 +147,21 @@ module ring_tb;
     return write && (address == 4'd7 || address == 4'd8);
   endfunction
 
-  function automatic logic [58:0] model_snapshot();
-    return {model_profile_shift, model_chirp_length, model_learn_rate, model_forgetting,
-            model_lane_enable, applied_token ^ model_pending, model_bypass};
+  // The request flag is raised only once the ring side has seen a copy taken and two status words after it
+  function automatic logic model_request_live();
+    return model_pending && model_sync_step == 3;
+  endfunction
+
+  function automatic logic [59:0] model_snapshot();
+    return {model_request_live(), model_profile_shift, model_chirp_length, model_learn_rate, model_forgetting,
+            model_lane_enable, model_base_token ^ model_request_live(), model_bypass};
   endfunction
 
   // One ring_clk edge of the model, from the values before the edge
   task automatic model_step();
     logic [4:0]  clear_bits;
     logic        restart_request;
-    logic        token_changed;
+    logic        request_met;
     clear_bits      = '0;
     restart_request = 1'b0;
     expect_valid     = ring_in_valid;
@@ -199,11 +212,24 @@ module ring_tb;
       end
       model_frame = 0;
     end
-    model_status      = (model_status & ~clear_bits) | event_delivered;
-    token_changed     = model_status_seen && (applied_token != model_token_last);
-    model_pending     = (model_pending && !token_changed) || restart_request;
-    model_token_last  = applied_token;
-    model_status_seen = status_valid;
+    model_status = (model_status & ~clear_bits) | event_delivered;
+
+    // A met request wins over a write in the same cycle, which is then ignored
+    request_met = model_pending && model_sync_step == 3 && status_new && applied_token_valid &&
+                  applied_token != model_base_token;
+    if (request_met) begin
+      model_pending    = 1'b0;
+      model_base_token = applied_token;
+      requests_met++;
+    end else if (restart_request) begin
+      model_pending = 1'b1;
+      requests_taken++;
+    end
+    if (model_sync_step == 0 && copy_taken) begin
+      model_sync_step = 1;
+    end else if (model_sync_step > 0 && model_sync_step < 3 && status_new) begin
+      model_sync_step++;
+    end
   endtask
 
   // Checker
@@ -305,11 +331,42 @@ module ring_tb;
     repeat (2) @(negedge ring_clk);
   endtask
 
-  // Events from the status crossing
+  // Crossing strobes, one cycle each
+  task automatic status_word(input logic token, input logic valid);
+    @(negedge ring_clk);
+    applied_token       = token;
+    applied_token_valid = valid;
+    status_new          = 1'b1;
+    @(negedge ring_clk);
+    status_new = 1'b0;
+  endtask
+
+  task automatic copy_report();
+    @(negedge ring_clk);
+    copy_taken = 1'b1;
+    @(negedge ring_clk);
+    copy_taken = 1'b0;
+  endtask
+
+  task automatic request_check(input logic flag, input logic token);
+    @(negedge ring_clk);
+    if (snapshot[59] !== flag || snapshot[1] !== token) begin
+      errors++;
+      $display("ERROR %0t snapshot flag %0b token %0b, expected %0b %0b", $time, snapshot[59], snapshot[1], flag,
+               token);
+    end
+  endtask
+
+  // Events and strobes from the crossings
   logic events_on = 1'b0;
   always @(negedge ring_clk) begin
     if (events_on) begin
       event_delivered = ($urandom_range(0, 3) == 0) ? 5'($urandom) : 5'd0;
+      status_new      = $urandom_range(0, 5) == 0;
+      copy_taken      = $urandom_range(0, 9) == 0;
+      if ($urandom_range(0, 200) == 0) begin
+        applied_token_valid = !applied_token_valid;
+      end
     end
   end
 
@@ -388,31 +445,80 @@ module ring_tb;
     ring_in_valid = 1'b0;
     read_check(4'd6, 16'h0008, 1'b0);
 
-    // Restart request and returned token
-    status_valid  = 1'b1;
-    applied_token = 1'b1;
+    // Restart request: no flag until a copy was taken and two status words followed it
+    status_valid        = 1'b1;
+    applied_token       = 1'b1;
+    applied_token_valid = 1'b1;
     idle(3);
     read_check(4'd0, 16'h0001, 1'b0);
     access(1'b1, 4'd0, 16'h0002, 0);
     read_check(4'd0, 16'h0002, 1'b0);
+    status_word(1'b1, 1'b1);
+    status_word(1'b1, 1'b1);
+    request_check(1'b0, 1'b0);
+    copy_report();
+    status_word(1'b1, 1'b1);
+    request_check(1'b0, 1'b0);
+    status_word(1'b1, 1'b1);
+    request_check(1'b1, 1'b1);
+    read_check(4'd0, 16'h0002, 1'b0);
+
+    // Only a valid returned token that differs from the base meets the request
+    status_word(1'b1, 1'b0);
+    status_word(1'b0, 1'b1);
+    idle(3);
+    request_check(1'b1, 1'b1);
     access(1'b1, 4'd0, 16'h0003, 0);
     read_check(4'd0, 16'h0003, 1'b0);
-    applied_token = 1'b0;
-    idle(2);
+    status_word(1'b1, 1'b1);
+    request_check(1'b0, 1'b1);
     read_check(4'd0, 16'h0001, 1'b0);
+    status_word(1'b0, 1'b1);
+    request_check(1'b0, 1'b1);
+    read_check(4'd0, 16'h0001, 1'b0);
+
+    // A request written in the cycle in which the previous one is met is ignored
     access(1'b1, 4'd0, 16'h0002, 0);
+    request_check(1'b1, 1'b0);
+    fork
+      begin
+        do @(negedge ring_clk); while (!(reg_write && reg_address == 4'd0));
+        applied_token = 1'b0;
+        status_new    = 1'b1;
+        @(negedge ring_clk);
+        status_new = 1'b0;
+      end
+      access(1'b1, 4'd0, 16'h0002, 0);
+    join
+    request_check(1'b0, 1'b0);
+    read_check(4'd0, 16'h0000, 1'b0);
+
+    // A ring reset drops the request and the steps
+    access(1'b1, 4'd0, 16'h0002, 0);
+    request_check(1'b1, 1'b1);
     ring_reset(4);
     status_valid = 1'b0;
     read_check(4'd0, 16'h0000, 1'b0);
+    request_check(1'b0, 1'b0);
     access(1'b1, 4'd0, 16'h0002, 0);
-    @(negedge ring_clk);
     status_valid  = 1'b1;
     applied_token = 1'b1;
-    idle(3);
+    status_word(1'b1, 1'b1);
+    copy_report();
+    status_word(1'b1, 1'b1);
+    status_word(1'b1, 1'b1);
+    request_check(1'b1, 1'b1);
     read_check(4'd0, 16'h0002, 1'b0);
-    applied_token = 1'b0;
-    idle(3);
+    status_word(1'b0, 1'b1);
+    read_check(4'd0, 16'h0002, 1'b0);
+    status_word(1'b1, 1'b1);
+    request_check(1'b0, 1'b1);
     read_check(4'd0, 16'h0000, 1'b0);
+    if (requests_taken != 4 || requests_met != 3) begin
+      errors++;
+      $display("ERROR %0d requests taken and %0d met in the directed part, expected 4 and 3", requests_taken,
+               requests_met);
+    end
 
     // Cut by a new start in place of data0 and of data1
     access(1'b1, 4'd3, 16'h4444, 0);
@@ -481,12 +587,14 @@ module ring_tb;
         word(1'($urandom), 16'($urandom), 1);
         ring_reset($urandom_range(4, 6));
       end
-      if ($urandom_range(0, 50) == 0) begin
+      if ($urandom_range(0, 9) == 0) begin
         applied_token = !applied_token;
       end
     end
     events_on = 1'b0;
     event_delivered = '0;
+    status_new = 1'b0;
+    copy_taken = 1'b0;
     idle(4);
 
     // Scan bypass of the reset synchronizer
@@ -498,8 +606,12 @@ module ring_tb;
     end
     scan_mode = 1'b0;
 
-    $display("ring_tb: %0d checks, %0d frames done, %0d with error, %0d cut", checks, done_frames,
-             error_frames, cut_frames);
+    $display("ring_tb: %0d checks, %0d frames done, %0d with error, %0d cut, %0d restart requests, %0d met",
+             checks, done_frames, error_frames, cut_frames, requests_taken, requests_met);
+    if (requests_met < 13) begin
+      errors++;
+      $display("ERROR too few restart requests met in the random traffic");
+    end
     if (errors == 0) begin
       $display("PASS");
     end else begin
