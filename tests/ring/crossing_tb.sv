@@ -21,24 +21,31 @@ module crossing_tb;
   logic ring_sync_rst_n;
 
   // Snapshot: a counter with its complement, so a torn word shows
-  logic [28:0] snapshot_count = '0;
-  logic [58:0] snapshot;
+  logic [29:0] snapshot_count = '0;
+  logic [59:0] snapshot;
   logic        snapshot_valid;
-  logic [58:0] received;
+  logic        copy_taken;
+  logic [59:0] received;
   logic        received_valid;
+  logic        received_new;
 
+  // Status word: token, valid flag and cycle count all from one counter
   logic [4:0]  event_pulse = '0;
   logic [6:0]  core_count = '0;
   logic        applied_token;
+  logic        applied_token_valid;
   logic [5:0]  update_cycles;
   logic [4:0]  event_delivered;
   logic        applied_token_ring;
+  logic        applied_token_valid_ring;
   logic [5:0]  update_cycles_ring;
   logic        status_valid;
+  logic        status_new;
 
-  assign snapshot      = {^snapshot_count, snapshot_count, ~snapshot_count};
-  assign applied_token = core_count[0];
-  assign update_cycles = {^core_count[5:0], core_count[5:1]};
+  assign snapshot            = {snapshot_count, ~snapshot_count};
+  assign applied_token       = core_count[0];
+  assign applied_token_valid = core_count[0] ^ core_count[3];
+  assign update_cycles       = {^core_count[5:0], core_count[5:1]};
 
   initial begin
     void'($value$plusargs("seed=%d", seed));
@@ -83,29 +90,34 @@ module crossing_tb;
   // As in the top: the snapshot waits for a status copy
   assign snapshot_valid = status_valid;
 
-  config_crossing #(.WIDTH(59)) u_config (
+  config_crossing #(.WIDTH(60)) u_config (
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_sync_rst_n),
     .snapshot       (snapshot),
     .snapshot_valid (snapshot_valid),
+    .copy_taken     (copy_taken),
     .clk            (clk),
     .rst_n          (core_rst_n),
     .received       (received),
-    .received_valid (received_valid)
+    .received_valid (received_valid),
+    .received_new   (received_new)
   );
 
   status_crossing u_status (
-    .clk                (clk),
-    .rst_n              (core_rst_n),
-    .event_pulse        (event_pulse),
-    .applied_token      (applied_token),
-    .update_cycles      (update_cycles),
-    .ring_clk           (ring_clk),
-    .ring_rst_n         (ring_sync_rst_n),
-    .event_delivered    (event_delivered),
-    .applied_token_ring (applied_token_ring),
-    .update_cycles_ring (update_cycles_ring),
-    .received_valid     (status_valid)
+    .clk                      (clk),
+    .rst_n                    (core_rst_n),
+    .event_pulse              (event_pulse),
+    .applied_token            (applied_token),
+    .applied_token_valid      (applied_token_valid),
+    .update_cycles            (update_cycles),
+    .ring_clk                 (ring_clk),
+    .ring_rst_n               (ring_sync_rst_n),
+    .event_delivered          (event_delivered),
+    .applied_token_ring       (applied_token_ring),
+    .applied_token_valid_ring (applied_token_valid_ring),
+    .update_cycles_ring       (update_cycles_ring),
+    .received_valid           (status_valid),
+    .received_new             (status_new)
   );
 
   int   errors = 0;
@@ -166,7 +178,7 @@ module crossing_tb;
   end
 
   // Config copies: whole, in order and fresh
-  logic [28:0] last_received_count = '0;
+  logic [29:0] last_received_count = '0;
   realtime     last_capture = 0.0;
   realtime     core_release = 0.0;
   realtime     ring_release = 0.0;
@@ -183,13 +195,13 @@ module crossing_tb;
   int          status_copies = 0;
 
   always @(posedge clk) begin
-    logic [28:0] count;
+    logic [29:0] count;
     if (started && core_rst_n && u_config.capture) begin
       #0.01;
-      count = received[57:29];
+      count = received[59:30];
       config_copies++;
       if (core_rst_n) begin
-        if (received[28:0] !== ~count || received[58] !== ^count) begin
+        if (received[29:0] !== ~count) begin
           fail($sformatf("torn config word %015h", received));
         end
         if (count < last_received_count) begin
@@ -236,12 +248,119 @@ module crossing_tb;
     end
   end
 
-  // Status word fields stay together
+  // Status word fields stay together, the valid flag with its token
   always @(posedge ring_clk) begin
     #0.01;
     if (started && ring_sync_rst_n && status_valid && update_cycles_ring[5] !== ^{update_cycles_ring[4:0], applied_token_ring}) begin
       fail("torn status word");
     end
+    if (started && ring_sync_rst_n && status_valid &&
+        applied_token_valid_ring !== (applied_token_ring ^ update_cycles_ring[2])) begin
+      fail("token valid flag not from the token's status word");
+    end
+    if (started && ring_sync_rst_n && !status_valid && applied_token_valid_ring !== 1'b0) begin
+      fail("token valid flag set before a status copy");
+    end
+  end
+
+  // Copy reports: one copy_taken for each loaded word that the core took, and none for any other
+  int   load_serial = 0;
+  int   taken_serial = 0;
+  int   reported_serial = 0;
+  logic ring_reset_since_load = 1'b0;
+  int   config_loads = 0;
+  int   copies_reported = 0;
+  int   reports_lost_by_reset = 0;
+
+  always @(posedge ring_clk) begin
+    if (started && ring_sync_rst_n) begin
+      if (copy_taken) begin
+        if (reported_serial == load_serial) begin
+          fail("copy_taken twice for one loaded word");
+        end else if (taken_serial != load_serial) begin
+          fail("copy_taken for a word that the core has not taken");
+        end
+        reported_serial = load_serial;
+        copies_reported++;
+      end
+      if (u_config.load_q) begin
+        if (load_serial > 0 && reported_serial != load_serial) begin
+          if (ring_reset_since_load) begin
+            reports_lost_by_reset++;
+          end else begin
+            fail("next word loaded with no copy_taken for the one before");
+          end
+        end
+        load_serial++;
+        config_loads++;
+        ring_reset_since_load = 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (started && core_rst_n && u_config.capture) begin
+      #0.01;
+      if (received === u_config.hold_q) begin
+        taken_serial = load_serial;
+      end
+    end
+  end
+
+  // New-copy pulses: one cycle after each capture, and received changes only with one
+  logic        config_new_due = 1'b0;
+  logic        status_new_due = 1'b0;
+  logic [59:0] received_seen = '0;
+  logic [6:0]  status_seen = '0;
+  int          config_new_pulses = 0;
+  int          status_new_pulses = 0;
+  int          config_new_cut = 0;
+  int          status_new_cut = 0;
+
+  always @(posedge clk) begin
+    config_new_due = core_rst_n && u_config.capture;
+  end
+
+  always @(negedge clk) begin
+    if (started && !core_rst_n && received_new !== 1'b0) begin
+      fail("config received_new set in the core reset");
+    end
+    config_new_cut += int'(started && !core_rst_n && config_new_due);
+    if (started && core_rst_n) begin
+      if (received_new !== config_new_due) begin
+        fail($sformatf("config received_new %b, expected %b", received_new, config_new_due));
+      end
+      if (received !== received_seen && received_new !== 1'b1) begin
+        fail("config copy changed with no received_new");
+      end
+      config_new_pulses += int'(received_new === 1'b1);
+    end
+    received_seen = received;
+  end
+
+  always @(posedge ring_clk) begin
+    status_new_due = ring_sync_rst_n && u_status.capture;
+  end
+
+  always @(negedge ring_clk) begin
+    if (started && !ring_sync_rst_n && status_new !== 1'b0) begin
+      fail("status received_new set in the ring reset");
+    end
+    status_new_cut += int'(started && !ring_sync_rst_n && status_new_due);
+    if (started && ring_sync_rst_n) begin
+      if (status_new !== status_new_due) begin
+        fail($sformatf("status received_new %b, expected %b", status_new, status_new_due));
+      end
+      if ({applied_token_ring, applied_token_valid_ring, update_cycles_ring[4:0]} !== status_seen &&
+          status_new !== 1'b1) begin
+        fail("status copy changed with no received_new");
+      end
+      if (event_delivered != '0 && status_new !== 1'b1) begin
+        fail("events delivered with no received_new");
+      end
+      status_new_pulses += int'(status_new === 1'b1);
+    end
+    status_seen = {applied_token_ring, applied_token_valid_ring, update_cycles_ring[4:0]};
   end
 
   // Event scoreboard: every accepted event is covered by exactly one delivery.
@@ -375,7 +494,8 @@ module crossing_tb;
   endtask
 
   task automatic ring_reset_mark();
-    ring_reset_at = $realtime;
+    ring_reset_at         = $realtime;
+    ring_reset_since_load = 1'b1;
     if (debug) $display("ring reset at %0t", $realtime);
     phase_hits[1][0][config_phase()]++;
     phase_hits[1][1][status_phase()]++;
@@ -479,6 +599,13 @@ module crossing_tb;
     $display("first copy after a core reset alone: worst %0.1f ns = %0.1f clk cycles (bound %0.1f ns)",
              max_ready_alone, max_ready_alone / clk_ns,
              (6.0 * clk_ns > ring_ns + 4.0 * clk_ns) ? 6.0 * clk_ns : ring_ns + 4.0 * clk_ns);
+    $display("config words loaded %0d, reported taken %0d, report cut by a ring reset %0d", config_loads,
+             copies_reported, reports_lost_by_reset);
+    $display("new-copy pulses: config %0d, cut by a core reset %0d, status %0d, cut by a ring reset %0d",
+             config_new_pulses, config_new_cut, status_new_pulses, status_new_cut);
+    if (copies_reported == 0 || reports_lost_by_reset == 0) begin
+      fail("copy reports were not seen both whole and cut by a ring reset");
+    end
     $display("events accepted %0d, delivered %0d, dropped by a core or ring reset %0d, again after a ring reset %0d",
              events_accepted, events_delivered, events_lost_by_reset, redeliveries);
     $display("worst event latency %0.1f ns (bound 10 clk + 12 ring_clk = %0.1f ns)", max_event_latency, bound_ns);
