@@ -79,12 +79,13 @@ module datapath_tb #(
   end
 
   // arrival of every new configuration copy in the core
+  // The request flag (bit 59) is left out, because it also falls when a request is met, with no new setting.
   logic [58:0] received_last = '0;
 
   always @(negedge clk) begin
-    if (log_file != 0 && dut.config_received != received_last) begin
+    if (log_file != 0 && dut.config_received[58:0] != received_last) begin
       $fdisplay(log_file, "G %0d", cycle);
-      received_last = dut.config_received;
+      received_last = dut.config_received[58:0];
     end
   end
 
