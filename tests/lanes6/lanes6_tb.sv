@@ -13,9 +13,9 @@ module lanes6_tb;
   localparam real DRIVE_DELAY = 1.0;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic ring_clk = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic ring_rst_n = 1'b1;
   logic [11:0] rx_valid = '0;
   logic [383:0] rx_data = '0;
   logic ref_valid = 1'b0;
@@ -65,6 +65,13 @@ module lanes6_tb;
     .scan_in(17'h0),
     .scan_out(scan_out)
   );
+
+  // Both resets fall before the first clock edge, so that they act on flops that start from random values
+  initial begin
+    #(DRIVE_DELAY / 10.0);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+  end
 
   always #(PERIOD / 2.0) clk = ~clk;
 
