@@ -82,6 +82,14 @@ simulate = mkdir -p $(dir $(4)) && { $(SIM_TOOL) sim $(addprefix -v ,$(SIM_MODEL
   --timescale 1ns/1ps $(5) $(3) > $(4) 2>&1; simulation_status=$$?; echo "$(4):"; tail -n 2 $(4); \
   [ $$simulation_status -eq 0 ] && tail -n 1 $(4) | grep -q "BENCH PASS"; }
 
+# Front ends alone, to see a parameter value accepted or refused at elaboration: $(1) top, $(2) sources,
+# $(3) parameters (NAME=VALUE), $(4) log, and for synthesis $(5) the library cells declared with their ports only.
+# The exit code is the tool's.
+elaborate_synthesis = mkdir -p $(dir $(4)) && $(SYNTH_TOOL) lint --top $(1) $(addprefix -G ,$(3)) --ours $(5) \
+  --empty-blackboxes $(2) > $(4) 2>&1
+elaborate_simulation = mkdir -p $(dir $(4)) && $(SIM_TOOL) elab --top $(1) $(addprefix -G ,$(3)) \
+  $(addprefix -v ,$(SIM_MODEL_FILES)) $(2) > $(4) 2>&1
+
 # Every tool above must be installed
 .PHONY: tool-check
 tool-check:
