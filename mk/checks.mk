@@ -33,7 +33,7 @@ SIGNOFF_CORNER_fast := fast_1p32V_m40C
 .PHONY: late-kit count-banned check-tm2 check-em check-clock-slew check-clock-tree check-scan check-xprop
 .PHONY: check-late-kit-timing check-views check-eco-views checks growth area-table path-classes density-report power-groups
 .PHONY: power-table power-shift
-.PHONY: checks-test test-scan test-xprop
+.PHONY: checks-test test-scan test-xprop test-lanes-param elaborate-synthesis elaborate-simulation
 
 checks: check-tm2 check-em check-clock-slew check-clock-tree check-scan check-xprop check-late-kit-timing
 
@@ -184,7 +184,23 @@ test-xprop: $(XPROP_NETLIST)
 	  $(call simulate,xprop_tb,$(XPROP_TEST)/cut.v scripts/xprop_sim.sv,,$(XPROP_TEST)/simulation.log),\
 	  $(XPROP_TEST)/cut.log $(XPROP_TEST)/simulation.log,control outputs unknown)
 
-checks-test: test-scan test-xprop
+# Lane counts at elaboration
+# tests/lanes_param/run.sh calls the two elaboration targets once for each lane count.
+LANES_PARAM_TEST := $(CHECKS)/test_lanes_param
+ELABORATION_LANES ?= 12
+ELABORATION_LOG ?= $(LANES_PARAM_TEST)/elaboration.log
+ELABORATION_CELLS := tests/lanes_param/cells.sv
+
+elaborate-synthesis:
+	@$(call elaborate_synthesis,$(DESIGN),$(RTL_FILES),LANES=$(ELABORATION_LANES),$(ELABORATION_LOG),$(ELABORATION_CELLS))
+
+elaborate-simulation:
+	@$(call elaborate_simulation,$(DESIGN),$(RTL_FILES),LANES=$(ELABORATION_LANES),$(ELABORATION_LOG))
+
+test-lanes-param:
+	sh tests/lanes_param/run.sh $(LANES_PARAM_TEST)
+
+checks-test: test-scan test-xprop test-lanes-param
 	status=0; for test in $(CHECK_TESTS); do \
 	  sh tests/$$test/run.sh $(CHECKS)/test_$$test || status=1; done; exit $$status
 
