@@ -558,12 +558,18 @@ Figure                                                       Bound              
 ============================================================ ========================= ===========================
 Time between two copies                                      6 Tc + 8 Tr               357.5 ns, 58 clk cycles
 From a write's done to the core holding it                   10 Tc + 8 Tr              382.5 ns, 62 clk cycles
+From a ring reset's release to the first flagged copy        24 Tr + 25 Tc             1116 ns, 179 clk cycles
 ============================================================ ========================= ===========================
 
 A handshake takes up to 3 ``Tc`` for the core to take the word, 3 ``Tr`` for the ring side to see the acknowledge,
 3 ``Tc`` for the core to see the request fall and 5 ``Tr`` for the ring side to see the acknowledge fall and load
 the next word. A write misses at most the word that is already held, so it waits one handshake and the capture of
 the next word (4 ``Tc``).
+
+A restart request written after a ring reset is flagged no earlier than the ring side is in step with the core
+again. That takes the first copy after the release (8 ``Tr`` + 9 ``Tc``, see Time to the first copy), 3 ``Tr`` for
+the ring side to see the core take it, two status words of up to 6 ``Tr`` + 8 ``Tc`` each and a ``Tr`` for the last
+capture. The request then takes effect within the write bound above, counted from the first flagged copy.
 
 Status return
 ~~~~~~~~~~~~~

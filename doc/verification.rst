@@ -189,5 +189,20 @@ Bench                             What it checks
 ``tests/unit/run_datapath.sh``    The data path against the arithmetic rules at 12 and 6 lanes: calibration,
                                   chirp lengths 1 and 2, saturation, enables, missing samples, resets and restarts
 ``tests/ring/run.sh``             Ring framing, registers and both crossings at random clock ratios with resets of
-                                  either side at the minimum length, the pass-through bus, a four-state run
+                                  either side at the minimum length, the restart request flag and the register
+                                  file's steps back into step after a ring reset, the crossings' copy_taken,
+                                  received_new and token valid flag, the pass-through bus, a four-state run
+``tests/restart_reset/run.sh``    RLS restart requests across a reset of one side at the top level (LANES 12): a
+                                  ring reset while the core holds a request (chirp_start 0 to 100 cycles after the
+                                  release), a ring reset 0 to 108 cycles after a requested restart, a core reset at
+                                  ``ring_clk`` of 40 to 400 ns, 725 points in all, and six seeds of random resets of
+                                  either side, requests and ``ring_clk`` periods of 4.1 to 400 ns against a reference
+                                  count of requests. Each accepted request must give one restart at most, and a due
+                                  one exactly one, and nothing else may restart the core. Restarts are counted at the
+                                  input stage's sample bundle through the hierarchy, because the ports show no sound
+                                  sign of a second restart while the weights are still zero. It must fail on a copy
+                                  of the RTL with the old restart path and on one whose ring side never gets back in
+                                  step (``make checks-test``)
+``tests/lanes_param/run.sh``      ``LANES`` 7 to 11 must stop elaboration in synthesis's front end, in the
+                                  simulator and in Verilator's lint, and 12 and 6 must pass (``make checks-test``)
 ================================= ==================================================================================
