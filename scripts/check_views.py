@@ -539,8 +539,9 @@ def main():
     if netlist and lef:
         compared_pins = len(signals)
 
-    # Constraints as handed off, and an arc in every model for every port with a budget
-    budgets, loads, derates, clock_ports = {}, {}, {}, {}
+    # Constraints as handed off, and an arc in every model for every port with a budget in the first mode, under
+    # whose constraints the models are made. A port budgeted in another mode alone is only named.
+    budgets, other_budgets, loads, derates, clock_ports = {}, {}, {}, {}, {}
     for source in args.sdc:
         copy = f"{views}/{os.path.basename(source)}"
         handed, original = opened(copy), opened(source)
@@ -556,7 +557,7 @@ def main():
             if not found:
                 problem(f"{source}: {pattern} names no {direction} port")
             for port in found:
-                budgets.setdefault((port, clock), direction)
+                (budgets if source == args.sdc[0] else other_budgets).setdefault((port, clock), direction)
         # The models are made under the first mode's constraints, so its derates and loads apply to them.
         if source == args.sdc[0]:
             derates = constraints["derates"]
@@ -581,6 +582,7 @@ def main():
                     f"budgeted ports, e.g. {', '.join(lacking[:5])}")
     if netlist and not budgets:
         problem("no port has a budget in the constraints")
+    other_ports = sorted({port for port, _ in other_budgets} - {port for port, _ in budgets})
 
     # Models against the extracted layout's port timing
     worst, compared = {}, 0
@@ -618,6 +620,9 @@ def main():
     figures = (f"{compared_pins} pins in LEF, 2 netlists, {len(libraries)} Liberty, {len(parasitics)} SPEF and GDS; "
                f"{len({port for port, _ in budgets})} budgeted ports with arcs; {compared} port times, "
                f"worst model less layout {worst_figures}, tolerance {args.tolerance * 1000:.0f} ps")
+    if other_ports:
+        figures += (f"; {len(other_ports)} ports budgeted in other modes alone, without arcs in the models: "
+                    f"{', '.join(other_ports[:5])}")
     if problems:
         for message in problems[:SHOWN]:
             print(f"check_views: {message}")

@@ -22,7 +22,8 @@ set_output_delay -clock clk -min 0.0 [get_ports q]
 """
 
 parser = argparse.ArgumentParser(description=__doc__)
-parser.add_argument("case", choices=["good", "lef_pin", "liberty_arc", "shifted", "missing_gds", "no_rows"])
+parser.add_argument("case", choices=["good", "lef_pin", "liberty_arc", "shifted", "missing_gds", "no_rows",
+                                     "shift_only"])
 parser.add_argument("target", help="folder that receives views/, reports/, constraints/ and tech.lef")
 args = parser.parse_args()
 views, reports, constraints = (os.path.join(args.target, name) for name in ("views", "reports", "constraints"))
@@ -97,6 +98,9 @@ for corner, scale in CORNERS.items():
         for check, function in (("setup", setup), ("hold", hold)):
             if args.case == "liberty_arc" and corner == "slow" and check == "setup" and bit == 0:
                 continue
+            # A port budgeted in shift mode alone has no arc in models made under the functional constraints
+            if args.case == "shift_only" and bit == 0:
+                continue
             text.append(f'      timing() {{\n        related_pin : "clk";\n        timing_type : {check}_rising;\n')
             for edge in ("rise", "fall"):
                 value = function(scale, bit, edge)
@@ -122,7 +126,7 @@ for corner, scale in CORNERS.items():
     # Port timing of the layout, as the model gives it
     rows = ["# direction port clock clock_edge check data_edge time_ns"]
     if args.case != "no_rows":
-        for bit in (0, 1):
+        for bit in (0, 1) if args.case != "shift_only" else (1,):
             for edge in ("rise", "fall"):
                 rows.append(f"input d[{bit}] clk rise setup {edge} {setup(scale, bit, edge):.5f}")
                 rows.append(f"input d[{bit}] clk rise hold {edge} {hold(scale, bit, edge):.5f}")
@@ -136,8 +140,11 @@ for corner, scale in CORNERS.items():
 
 # Constraints of both modes, and their hand-off copies
 for mode in ("func", "shift"):
-    write(f"{constraints}/{mode}.sdc", SDC)
-    write(f"{views}/{mode}.sdc", SDC)
+    text = SDC
+    if args.case == "shift_only" and mode == "func":
+        text = SDC.replace("[get_ports d*]", "[get_ports {d[1]}]")
+    write(f"{constraints}/{mode}.sdc", text)
+    write(f"{views}/{mode}.sdc", text)
 
 # Layout with a label on each pin
 if args.case != "missing_gds":

@@ -32,6 +32,7 @@ expect fail liberty_arc "slow Liberty lacks the setup and hold or clock-to-outpu
 expect fail shifted "the typ Liberty is off the layout by more than 0.020 ns on 1 port times, e.g. q max rise"
 expect fail missing_gds "missing $work/missing_gds/views/tiny.gds"
 expect fail no_rows "no port time compared"
+expect pass shift_only "1 ports budgeted in other modes alone, without arcs in the models: d\\[0\\]"
 
 [ $status -eq 0 ] && echo "views test: PASS"
 exit $status
