@@ -54,6 +54,10 @@ set ::core_aspect 1.6
 # Fixed at the RTL freeze of release 2.0: 62 % utilization at 1.6:1 of the netlist of commit 95f1e62 (release 1.x had
 # 2817.60 x 1761.48 um from commit b6db90e), so later netlists keep the outline
 set ::core_size {2663.04 1663.20}
+# Column widths (um), fixed as the outline is, at the values that the netlist of release 2.0 gave. The corridor and
+# the north and south pins follow the RLS column, so without them a netlist change moves pins: the netlist with the
+# flagged restart request gave an RLS column 3.84 um narrower, which moved 532 bus and scan pins by 1.92 um.
+set ::column_widths {input 40.00 output 40.00 rls 519.84}
 set ::core_margin 20.0
 set ::min_signal_layer Metal2
 set ::max_signal_layer Metal5

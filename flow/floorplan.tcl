@@ -169,9 +169,15 @@ set sram_cell [$db findMaster $::sram_master]
 set sram_width [microns [$sram_cell getWidth]]
 set sram_height [microns [$sram_cell getHeight]]
 set sram_halo [expr {[info exists ::macro_halo] ? $::macro_halo : 10.0}]
-set input_width [expr {max(40.0, [snap [expr {[units_area input] / $core_height / $guide_density}] $site_width])}]
-set output_width [expr {max(40.0, [snap [expr {[units_area output] / $core_height / $guide_density}] $site_width])}]
-set rls_width [expr {max(300.0, [snap [expr {[units_area rls] / $core_height / $guide_density}] $site_width])}]
+if {[info exists ::column_widths]} {
+    set input_width [dict get $::column_widths input]
+    set output_width [dict get $::column_widths output]
+    set rls_width [dict get $::column_widths rls]
+} else {
+    set input_width [expr {max(40.0, [snap [expr {[units_area input] / $core_height / $guide_density}] $site_width])}]
+    set output_width [expr {max(40.0, [snap [expr {[units_area output] / $core_height / $guide_density}] $site_width])}]
+    set rls_width [expr {max(300.0, [snap [expr {[units_area rls] / $core_height / $guide_density}] $site_width])}]
+}
 set column_x(0) [snap [expr {$input_width + $sram_halo}] $site_width]
 set column_x(1) [snap [expr {$column_x(0) + $sram_width + 2 * $sram_halo}] $site_width]
 set rls_x0 [snap [expr {$column_x(1) + $sram_width + $sram_halo}] $site_width]
