@@ -57,10 +57,13 @@ set_input_delay {*}$core -max 2.5 [get_ports scan_en]
 set_input_delay {*}$core -min 0.0 [get_ports scan_en]
 set_input_delay {*}$ring -max 2.5 -add_delay [get_ports scan_en]
 set_input_delay {*}$ring -min 0.0 -add_delay [get_ports scan_en]
-# Each of the two delays times the domain of its own clock. scan_en is no crossing, so the pairs of one clock's
-# delay with the other clock's registers are cut, which keeps them out of the crossings' bound below.
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+# Each of the two delays times the domain of its own clock. The pairs of one clock's delay with the other clock's
+# registers are crossings to the timer. The scan_en tree takes up to 22 ns at slow, far beyond the crossings'
+# 6.25 ns bound below, so these pairs are bounded by one shift period and have no hold check.
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # Functional ports
 # They keep their functional budgets, so the same output registers meet both modes.
