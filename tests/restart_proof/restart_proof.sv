@@ -206,6 +206,8 @@ module restart_proof #(
   // Probes
   // The proof script connects these to the nets of the same name in the RTL.
   logic probe_chirp_now;     // u_input_stage.chirp_now
+  logic probe_restart_now;   // u_input_stage.restart_now
+  logic probe_restart_held;  // u_input_stage.restart_pending_q
   logic probe_copy_load;     // u_config_crossing.load_q
   logic probe_copy_capture;  // u_config_crossing.capture
 `ifdef TOKEN_ONLY_SNAPSHOT
@@ -216,7 +218,10 @@ module restart_proof #(
   logic probe_synced;        // u_register_file.synced
 `endif
 
-  // Restart at a chirp_start, as the input stage forms restart_now without its held part
+  // Restart at a chirp_start
+  // The proofs take the input stage's expression of a restart at a chirp_start, without the part held for the next
+  // sample, and P0 ties that expression to the RTL's restart_now. So the sample spacing counter stays out of the
+  // other proofs.
   logic chirp_now;
   logic restart_due;
 
@@ -452,7 +457,13 @@ module restart_proof #(
   // Properties
   always @* begin
     if (!first_step) begin
-`ifdef LIVENESS
+`ifdef REACH
+`elsif EXPRESSION
+      // P0: without a held restart, the input stage restarts at a chirp_start exactly on the expression above
+      if (chirp_now && !probe_restart_held) begin
+        p0_restart_expression: assert (probe_restart_now == restart_due);
+      end
+`elsif LIVENESS
       // P3: an owed request is applied at a chirp_start once the core has taken two copies since its acceptance, if
       // the ring side was in step with the core at the acceptance, and LIVE_COPIES copies otherwise
       if (chirp && request_q == OWED && accepted_synced_q && copies_q >= 3'd2) begin
@@ -480,18 +491,20 @@ module restart_proof #(
   end
 
   // Reachability
+  // Each of these cases must be reached, so each of these assertions must fail.
+`ifdef REACH
   always @* begin
     if (!first_step) begin
-      cover (restart);
-      cover (restart && request_q == OWED);
-      cover (pending_cleared && after_core == MET);
-      cover (restart && stale_copy_past);
-      cover (restart && request_q == MAYBE);
-      cover (pending_cleared && after_core == MAYBE);
-      cover (chirp && request_q == OWED && accepted_synced_q && copies_q >= 3'd2);
-      cover (chirp && request_q == OWED && copies_q >= 3'(LIVE_COPIES));
-      cover (chirp && request_q == OWED && !accepted_synced_q && copies_q >= 3'(LIVE_COPIES));
+      reach_restart: assert (!restart);
+      reach_restart_owed: assert (!(restart && request_q == OWED));
+      reach_restart_maybe: assert (!(restart && request_q == MAYBE));
+      reach_restart_stale: assert (!(restart && stale_copy_past));
+      reach_cleared_met: assert (!(pending_cleared && after_core == MET));
+      reach_cleared_maybe: assert (!(pending_cleared && after_core == MAYBE));
+      reach_live_in_step: assert (!(chirp && request_q == OWED && accepted_synced_q && copies_q >= 3'd2));
+      reach_live: assert (!(chirp && request_q == OWED && !accepted_synced_q && copies_q >= 3'(LIVE_COPIES)));
     end
   end
+`endif
 
 endmodule

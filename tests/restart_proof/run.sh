@@ -13,11 +13,11 @@ build=$(cd "$1" && pwd)
 rtl=$(cd "${2:-$root/rtl}" && pwd)
 defines=""
 probes="connect -nounset -set probe_synced u_register_file.synced"
-proofs="safety:pdr liveness:pdr safety:reach"
+proofs="expression:prove safety:prove liveness:prove_two reach:reach"
 if [ "${3:-}" = "token-only" ]; then
   defines="-DTOKEN_ONLY_SNAPSHOT"
   probes=""
-  proofs="safety:pdr"
+  proofs="expression:prove safety:prove"
 fi
 
 # Time bound of each proof in seconds
@@ -33,6 +33,8 @@ build_model() {
     proc
     flatten
     connect -nounset -set probe_chirp_now u_input_stage.chirp_now
+    connect -nounset -set probe_restart_now u_input_stage.restart_now
+    connect -nounset -set probe_restart_held u_input_stage.restart_pending_q
     connect -nounset -set probe_copy_load u_config_crossing.load_q
     connect -nounset -set probe_copy_capture u_config_crossing.capture
     $probes
@@ -56,31 +58,43 @@ start_proof() {
   ) &
 }
 
-# An undecided proof fails like a failed one
+# An undecided proof fails like a failed one. Every assertion of the reachability model must fail.
 check_proof() {
   read status seconds < "$build/$1_$2.result"
+  if [ "$2" = reach ]; then
+    found=$(grep -c "^ *reach_[a-z_]*: assert" "$here/restart_proof.sv")
+    if grep -q "Properties: *All = $found\. *Proved = 0\. *Disproved = $found\." "$build/$1_$2/engine_0/logfile.txt"; then
+      echo "reachability: all $found cases reached in $seconds s"
+      return 0
+    fi
+    grep "Properties:" "$build/$1_$2/engine_0/logfile.txt" || true
+    echo "FAIL: reachability, not all $found cases reached after $seconds s (see $build/$1_$2.log)"
+    return 1
+  fi
   if [ "$status" -eq 0 ] && grep -q "DONE (PASS" "$build/$1_$2.log"; then
-    echo "proof $1 ($2) passed in $seconds s"
+    echo "proof $1 passed in $seconds s"
     return 0
   fi
-  grep -e "summary: *failed" -e "summary: *unreached" -e "DONE" "$build/$1_$2.log" | tail -n 6
-  trace=$(ls "$build/$1_$2"/engine_0/trace*.vcd 2>/dev/null | head -n 1)
-  if [ "$2" != reach ] && [ -n "$trace" ]; then
+  grep -e "summary: *failed" -e "DONE" "$build/$1_$2.log" | tail -n 6
+  trace=$(ls "$build/$1_$2"/engine_*/trace*.vcd 2>/dev/null | head -n 1)
+  if [ -n "$trace" ]; then
     python3 "$here/timeline.py" "$trace"
   fi
   if [ "$status" -eq 124 ]; then
-    echo "FAIL: proof $1 ($2) undecided after $seconds s"
+    echo "FAIL: proof $1 undecided after $seconds s"
   else
-    echo "FAIL: proof $1 ($2) after $seconds s (see $build/$1_$2.log)"
+    echo "FAIL: proof $1 after $seconds s (see $build/$1_$2.log)"
   fi
   return 1
 }
 
 cd "$build"
 rm -f ./*.result
+build_model expression "-DEXPRESSION"
 build_model safety ""
 if [ -z "$defines" ]; then
   build_model liveness "-DLIVENESS"
+  build_model reach "-DREACH"
 fi
 for proof in $proofs; do
   start_proof ${proof%:*} ${proof#*:}
