@@ -7,21 +7,21 @@ module restart_proof #(
   parameter bit LATER_CORE_RESETS = 1'b1,
   parameter bit LATER_RING_RESETS = 1'b1
 ) (
-  input  logic       clk,
-  input  logic       ring_clk,
-  input  logic       clk_tick,
-  input  logic       ring_tick,
-  input  logic       rst_n,
-  input  logic       ring_rst_n,
-  input  logic       write,
-  input  logic [1:0] write_data,
-  input  logic       chirp_start,
-  input  logic       chirp_cal,
-  input  logic       ref_valid,
+  input  logic        clk,
+  input  logic        ring_clk,
+  input  logic        clk_tick,
+  input  logic        ring_tick,
+  input  logic        rst_n,
+  input  logic        ring_rst_n,
+  input  logic        write,
+  input  logic [1:0]  write_data,
+  input  logic        chirp_start,
+  input  logic        chirp_cal,
+  input  logic        ref_valid,
   input  logic [11:0] rx_valid,
-  input  logic       profile_cleared,
-  input  logic       saturation_event,
-  input  logic       rls_bound_event
+  input  logic        profile_cleared,
+  input  logic        saturation_event,
+  input  logic        rls_bound_event
 );
 
   // Resets
@@ -234,7 +234,8 @@ module restart_proof #(
 
   // Values before the step
   // The model steps every register on a global tick, with clk_tick or ring_tick as the enable of its clock's
-  // registers, so an edge lies between two steps. The events of an edge are read from the values before it.
+  // registers (clk and ring_clk only tell the two apart), so an edge lies between two steps. The events of an edge
+  // are read from the values before it.
   logic clk_tick_past = 1'b0;
   logic ring_tick_past = 1'b0;
   logic rst_n_past = 1'b0;
