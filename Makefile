@@ -178,7 +178,7 @@ define make_views
 	$(foreach corner,$(VIEW_CORNERS),$(foreach step,timing model ports,DESIGN=$(DESIGN) CORNER=$(corner) \
 	  VIEW_STEP=$(step) INPUT_DB=$(1) VIEW_DIR=$(3) REPORT_DIR=$(4) SDC_FILE=$(SDC_FUNC) \
 	  VIEW_RULES=$(call $(6),$(corner)) VIEW_LIBERTY="$(call $(7),$(corner))" VIEW_TECH_LEF=$(8) \
-	  VIEW_SDC=$(4)/model.sdc \
+	  VIEW_SDC=$(4)/model.sdc EXTRACTOR=$(EXTRACTOR) \
 	  THREADS=$(THREADS) $(call layout_script,flow/views.tcl,$(5)/views_$(corner)_$(step).log) \
 	  || { tail -n 20 $(5)/views_$(corner)_$(step).log; rm -f $(3)/$(DESIGN).lef; exit 1; };))
 	ln -f $(2) $(3)/$(DESIGN).gds 2> /dev/null || cp $(2) $(3)/$(DESIGN).gds

@@ -24,9 +24,18 @@ if {$::env(VIEW_STEP) eq "timing"} {
     # The constraints come after the parasitics, because their port delays count from the register nearest the mean
     # clock arrival.
     # Each corner takes the rules that sign-off times it with: the kit's capacitance times 1.12 at slow and 0.88 at
-    # fast. The extraction reaches the timer only through the SPEF, so it is read back.
-    extract_parasitics -ext_model_file $::env(VIEW_RULES)
-    write_spef $spef
+    # fast. The extractor is OpenROAD's, the one that sign-off runs, on a DEF of the database. The layout tool's own
+    # extraction read a late kit ECO 74 ps slower at slow than sign-off's (setup -0.027 against
+    # +0.047 ns), which gave its model a minimum period above 6.25 ns.
+    set def $reports/views_$corner.def
+    write_def $def
+    set lefs [list $::env(VIEW_TECH_LEF) $::cell_lef $::sram_lef]
+    if {[catch {exec env DEF=$def LEFS=$lefs RULES=[file normalize $::env(VIEW_RULES)] SPEF=$spef \
+            $::env(EXTRACTOR) -no_splash -no_init -threads $::threads -exit scripts/extract_spef.tcl \
+            > $reports/extract_$corner.log 2>@1} message]} {
+        error "views: extraction failed, see $reports/extract_$corner.log: $message"
+    }
+    file delete $def
     read_spef $spef
     read_sdc $::env(SDC_FILE)
 
