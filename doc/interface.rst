@@ -259,8 +259,9 @@ Resets
 
 ``rst_n`` resets the core domain only and ``ring_rst_n`` the ring domain only. Each is synchronized inside the
 block (asynchronous assertion, release after two cycles of its own clock). Each must be held low for at least four
-``ring_clk`` cycles (160 ns), alone or together, because a reset of one side of a clock-domain crossing must last
-until the other side can no longer be capturing the data that it holds.
+cycles of the slower of the two clocks (four ``ring_clk`` cycles, 160 ns, at the nominal clocks), alone or together,
+because a reset of one side of a clock-domain crossing must last until the other side can no longer be capturing
+the data that it holds.
 
 ================ =========================================================================================
 Reset            Effect

@@ -205,4 +205,13 @@ Bench                             What it checks
                                   step (``make checks-test``)
 ``tests/lanes_param/run.sh``      ``LANES`` 7 to 11 must stop elaboration in synthesis's front end, in the
                                   simulator and in Verilator's lint, and 12 and 6 must pass (``make checks-test``)
+``tests/restart_proof/run.sh``    Proof by PDR (SymbiYosys) of the restart request path: the register file, both
+                                  crossings, the input stage and both reset synchronizers, at any ratio of the
+                                  clocks, with both resets free but each held for four edges of both clocks. No
+                                  restart without an outstanding request, at most one restart per request, the
+                                  pending bit clears only for a met request, and an owed request restarts at the
+                                  first ``chirp_start`` after two copies (five after a ring reset). Release 2.0.1's
+                                  restart path fails the first property in 30 steps. A ring reset of four
+                                  ``ring_clk`` edges with no ``clk`` edge breaks the third, which is why the reset
+                                  must last four cycles of the slower clock (``make checks-test``)
 ================================= ==================================================================================

@@ -154,7 +154,7 @@ check-eco-views: eco-views
 
 # Tests of the checks on inputs with known faults
 CHECK_TESTS := bench_status power_groups power_table late_kit tm2 em clock_slew late_kit_timing clock_tree cut_resistance supply_sources growth integration_tables views eco_changes \
-  metal_density timer_table area_table rls_hold restart_reset
+  metal_density timer_table area_table rls_hold restart_reset restart_proof
 
 # $(1) command that must fail, $(2) logs, $(3) expected message
 expect_failure = if { $(1); } > $(firstword $(2)) 2>&1; then echo "passed on a planted fault, see $(2)"; exit 1; fi; \
