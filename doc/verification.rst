@@ -152,10 +152,16 @@ What is not checked
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Two mutants of the sign-off mutant check pass every run. Neither can change a port under any input that the
-interface allows, so the bench has no test for them. We proved both properties in the table with SymbiYosys and
-ABC's ``pdr`` engine, and saw each one fail where the mutant does show. The equivalence check gave no answer on
-either unit, because the mutated register holds a value of its own in some cycles.
+Three mutants of the sign-off mutant check pass every run of the locked bench. Two of them cannot change a port
+under any input that the interface allows, so the bench has no test for them. We proved both properties in the
+table with SymbiYosys and ABC's ``pdr`` engine, and saw each one fail where the mutant does show. The equivalence
+check gave no answer on either unit, because the mutated register holds a value of its own in some cycles.
+
+The third, ``u_status_crossing.received_valid_q`` stuck at 1, lets the ring side load copies after a ring reset
+before any status word has come back. Since the restart request carries its own flag, those early copies start no
+restart, and the locked bench's runs do not see the earlier copy. ``tests/restart_reset`` has a check for it: no
+copy may be loaded after a ring reset before the status crossing has delivered a word. It passes on the RTL and
+fails on a copy with that register reset to 1 (``tests/restart_reset/early_copy.patch``).
 
 ============================== ==================================================== ===============================================
 Mutant                         Why no port sees it                                  Proof

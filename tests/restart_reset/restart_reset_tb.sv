@@ -200,6 +200,24 @@ module restart_reset_tb;
     pending_seen = dut.u_register_file.restart_pending_q;
   end
 
+  // First copy after a ring reset
+  // The ring side loads no copy after a ring reset until the status crossing has delivered a word (Specification,
+  // Configuration copy). The check watches the status capture itself, not the valid flag that it sets.
+  bit status_taken = 1'b0;
+
+  always @(negedge ring_clk) begin
+    if (dut.ring_sync_rst_n !== 1'b1) begin
+      status_taken = 1'b0;
+    end else begin
+      if (dut.u_config_crossing.load_q === 1'b1 && !status_taken) begin
+        fail("a copy was loaded after a ring reset before the status crossing delivered a word");
+      end
+      if (dut.u_status_crossing.capture === 1'b1) begin
+        status_taken = 1'b1;
+      end
+    end
+  end
+
   // ---------------------------------------------------------------------------------------------------------------
   // Sample stream
   // ---------------------------------------------------------------------------------------------------------------

@@ -30,6 +30,7 @@ patched_copy() {
 
 patched_copy old tests/restart_reset/old_restart_path.patch
 patched_copy stuck tests/restart_reset/stuck_sync.patch
+patched_copy early tests/restart_reset/early_copy.patch
 
 # $1 variant
 build_bench() {
@@ -85,7 +86,7 @@ verdict() {
   fi
 }
 
-for variant in new old stuck; do
+for variant in new old stuck early; do
   echo "build $variant"
   build_bench $variant
 done
@@ -100,7 +101,8 @@ for seed in $seeds; do
   old_run=$!
   wait $new_run $old_run
 done
-run_bench stuck random_1 +test=random +seed=1
+run_bench stuck random_1 +test=random +seed=1 &
+run_bench early random_1 +test=random +seed=1
 wait
 
 status=0
@@ -147,6 +149,13 @@ if [ "$(verdict stuck random_1)" != FAIL ] || ! grep -q "not applied at the chir
   status=1
 else
   echo "lost requests: $(grep -m 1 "not applied at the chirp_start" "$lost_log")"
+fi
+early_log="$build/early/random_1.log"
+if [ "$(verdict early random_1)" != FAIL ] || ! grep -q "before the status crossing delivered a word" "$early_log"; then
+  echo "restart_reset: FAIL the random run did not find the early copies, see $early_log"
+  status=1
+else
+  echo "early copies: $(grep -m 1 "before the status crossing delivered a word" "$early_log")"
 fi
 if [ $status = 0 ]; then
   echo "restart_reset: PASS"
