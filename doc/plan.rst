@@ -1040,7 +1040,7 @@ scan_en. After the first global placement the flops are stitched into 17 chains:
 * Chains 0 to 15 hold the clk registers, chain 16 the ring_clk registers.
 * The clk flops are grouped by clock gate. The groups are ordered along the die in four vertical stripes, north to
   south and back, and each group's flops in 40 um rows, west to east and back. That order is cut into 16 chains of
-  equal length (1137 or 1138 flops on the first netlist, 913 or 914 on release 2.0).
+  equal length (1137 or 1138 flops on the first netlist, 913 or 914 on release 2.0 and 2.0.2).
 * Within a chain, the flops on the inverted clock go first.
 * Where a chain passes from one gate's flops to another's on the same clock edge, a lockup latch (sg13g2_dllrq_1,
   RESET_B tied high, open while the clock of the flop before it is low) is put between them. No latch is needed from
@@ -1053,7 +1053,7 @@ scan_en. After the first global placement the flops are stitched into 17 chains:
 chain    clock       flops         lockup latches
 =======  ==========  ============  ==============
 0 - 15   clk         913 or 914    0 to 8 each
-16       ring_clk    188           0
+16       ring_clk    192           0
 =======  ==========  ============  ==============
 
 Floorplan check
