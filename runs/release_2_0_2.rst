@@ -1,0 +1,195 @@
+Release 2.0.2
+=============
+
+Release 2.0.2 mends three faults of release 2.0.1 with one change of RTL and constraints, laid out once and signed
+off on both kits. The outline, the pins and their positions, the SRAM placement and the supply feed points are
+release 2.0's, so the chip needs no change. The function, ports, latency and schedules are release 2.0's, apart from
+the restart requests below.
+
+Faults and causes
+-----------------
+
+RLS restarts that nobody requested after a reset of one side
+    The snapshot's token was the core's returned token, flipped while a request was pending, and the core restarted
+    at any ``chirp_start`` whose received token differed from its own. After a ring reset the returned token could
+    predate the core's last restart, because the status word held in the crossing survives the reset, or because
+    the core applied the request of the copy that it held after that word was loaded. After a core reset with a
+    slow ring clock the core could take at ready a token from before the reset. Each stale token looked like a
+    request, and each such restart flipped the token again.
+
+``LANES`` from 7 to 11 built and never became ready
+    The top level built ``LANES * (12 / LANES)`` profile stages in integer division, so the other channels'
+    ``profile_cleared`` had no driver and ready never rose. Elaboration reported nothing.
+
+``scan_en`` was timed in no sign-off mode
+    ``shift.sdc`` held it at 1 and ``func.sdc`` at 0 by case analysis, while the specification said that the shift
+    constraints time it.
+
+Fix
+---
+
+===================================== ===============================================================================
+Commit                                Change
+===================================== ===============================================================================
+``5a8ba73``                           The register file keeps a base token and sends a request flag (snapshot bit 59)
+                                      beside the token. The core restarts only on a flagged copy whose token differs
+                                      from its own and takes the token of every unflagged copy as it arrives. A ready
+                                      core's returned token other than the base clears the pending request and
+                                      becomes the base in one edge. After a ring reset no copy is flagged until the
+                                      core has taken a copy made after the reset and two status words have come back
+                                      since. The status word carries the core's ready flag.
+``9ffa766``                           Elaboration stops with ``$fatal`` for any ``LANES`` other than 12 and 6. The
+                                      requirement's 6 to 12 is narrowed to these two, which the README lists as a
+                                      miss.
+``d191a65``, ``4ff24b8``              Shift mode gives ``scan_en`` an input delay of 2.5 ns against each clock, and
+                                      bounds the pairs of one clock's delay with the other clock's registers by one
+                                      shift period (40 ns, no hold check).
+``fdfb408``                           The floorplan's column widths are fixed at release 2.0's (see Layout).
+``6c87246``                           The view check asks arcs only for ports budgeted in the models' own mode.
+===================================== ===============================================================================
+
+Tests
+-----
+
+Each test below was run on this RTL and on the fault that it is for.
+
+================================= =================================================================================
+Test                              Result
+================================= =================================================================================
+``tests/restart_reset/run.sh``    725 sweep points of the three reset cases and 6 random seeds pass on this RTL
+                                  (63 s). With the old restart path (a patch back to release 2.0.1's four files),
+                                  95 of 725 points and all 6 seeds fail: up to 5 restarts in a case A point where
+                                  one is allowed, 5 in case B, and 3 extra at ``ring_clk`` 320 and 400 ns in case C.
+                                  A planted ring side that never gets back in step fails the check that a due
+                                  request is applied
+``tests/lanes_param/run.sh``      21 of 21 cases pass. On release 2.0.1's RTL the 15 refusal cases fail, since
+                                  ``LANES`` 7 to 11 elaborate in every front end there
+``tests/ring/run.sh``             Every bench passes, with the new checks of the request flag, the steps back into
+                                  step and the crossings' new outputs, each seen to fail on planted faults
+``tests/mutants/run.sh``          Both proofs of the surviving mutants hold, and both failing cases fail
+``make bench``                    All eleven runs of the locked bench pass with the bound checkers
+================================= =================================================================================
+
+The restarts in ``tests/restart_reset`` are counted at the input stage's sample bundle through the hierarchy. The
+ports give no sound sign of a second restart while the weights are still zero after the first.
+
+The case figures of the fault report were reproduced in part on release 2.0.1's RTL. Case C matches (0, 0, 1, 3
+and 3 extra restarts at 40, 240, 280, 320 and 400 ns, within a range that depends on the phase of the reset). Case
+A gives 1 extra restart at 0 to 12 cycles, the held request once at 14 to 32 and a drop from 34 cycles on, against
+the report's 10 to 26 and 28. Case B shows its 5 and 1 extra restarts only once the restarting sample is moved 3 to
+18 cycles against the status handshake.
+
+Layout
+------
+
+The first layout of the new netlist (``final.def`` ``944ea89d``) kept the outline and the SRAMs, but 532 bus and
+scan pins lay 1.92 um west of release 2.0's. The floorplan sized the RLS column from the synthesized area of its
+units, and the corridor and the north pins follow that column. The new netlist gave 516.00 um against 519.84 um.
+``flow/config.tcl`` now fixes the three column widths that release 2.0's netlist gives (read from a floorplan of that
+netlist on this machine), as it fixes the outline. The second layout, ``final.def`` ``8e8512f9``, has all 1421 pins,
+the 12 SRAMs and the die area exactly as release 2.0's ``final.def`` ``13133237``, compared item by item in the two
+DEFs.
+
+The flow's own figures for it: setup +0.240 ns at slow and hold +0.105 ns at fast after the final stage (OpenROAD's
+extraction), no overflow and no router DRC marker. The late kit ECO of it (``make eco``): ``eco.def`` ``696574f0``,
+23,079 banned cells replaced by 46,143, 273 cells added and 1 resized beyond the replacement (0.17 % of 161,397), no
+macro moved, setup +0.047 ns at slow and hold +0.098 ns at fast under the late rules (``make eco-timing``: PASS, 12
+sessions).
+
+Sign-off of the installed kit
+-----------------------------
+
+``make signoff`` on a clean clone of ``4ff24b8`` (8 layout threads, 6 sign-off cores). The recipe built both
+databases to GDS and started ``signoff run signoff/rasbora_loc.toml --record -j 6`` at 23:41 UTC on 2026-12-26,
+which took 127 minutes with the kit's extra DRC rules, beside other jobs of this session. Lines of its report::
+
+    PASS  equiv        6 of 6 items passed, 202 s
+    PASS  crossings    8 of 8 items passed, 1225 s
+    PASS  bench        15 of 15 items passed, 2167 s
+    PASS  coverage     3 of 3 items passed, 4930 s
+    PASS  power        4 of 4 items passed, 5191 s
+    PASS  slack        39 of 39 items passed, 5553 s
+    PASS  lvs          10 of 10 items passed, 5692 s
+    PASS  rtl          7 of 7 items passed, 6513 s
+            note: not a full proof: 1412 of 46953 compare points rest on 20000 random cycles
+    PASS  drc          3 of 3 items passed, 6980 s
+            note: density was not checked
+    PASS  ir           2 of 2 items passed, 6984 s
+    PASS  mutants      2 of 2 items passed, 7256 s
+            note: survivor 8 (all): rtl/status_crossing.sv:103: u_status_crossing.received_valid_q stuck at 1
+            note: survivor 30 (all): rtl/rls_engine.sv:730: u_rls_engine.s_partial[24] inverted
+            note: survivor 99 (control): rtl/sync_cell.sv:15: u_status_crossing.u_acknowledge_sync.stage2_q is never reset
+    PASS  clocks       16 of 16 items passed, 7632 s
+    PASS  constrained  19 of 19 items passed, 7633 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: ... synth_cells=1.4323e+05 cell_area_um2=2.3172e+06 power_mw=197.81 setup_slack_ns=0.24112
+      hold_slack_ns=0.10453 ...
+    SIGNOFF PASS rasbora_loc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Shift mode's worst setup is now +3.604 ns at slow, on ``scan_en`` to a falling-edge SRAM launch register of lane 6
+(release 2.0: +4.798 ns on a crossing path), since ``scan_en`` is timed there. The mutant check caught 28 of 30 and
+19 of 20. Two survivors are release 2.0's, whose proofs hold on this RTL (``tests/mutants/run.sh``). The third,
+``received_valid_q`` stuck at 1, lets copies leave the ring side right after a ring reset. With the request flag
+they restart nothing, so the locked bench does not see them, and ``tests/restart_reset`` now checks for them and
+fails on that fault. The RTL comparison's proof left 1412 product bits to random runs, as in release 2.0.1.
+
+Project checks (``make -k checks``) on the run's netlist, parasitics and supply currents:
+
+======================= ======= ==============================================================================
+Check                   Result  Figures
+======================= ======= ==============================================================================
+TopMetal2               PASS    no TopMetal2 shape
+EM                      PASS    Metal1 0.750 of 1 mA/um, vias 0.0136 of 0.4 mA a cut, TopMetal1 0.42 of 15
+Clock slew              PASS    worst 0.137 ns at slow, both modes
+Clock tree              FAIL    insertion 2.815 ns, skew 0.139 ns, port groups 0.055 ns at most, but the means
+                                of the 33 ``clk`` branches span 0.107 ns against 0.075 ns
+Scan shift              PASS    17 chains, 14,809 flip-flops, 96 bits each arrived after its chain
+Four-state              PASS    no control output unknown after reset (``out_valid`` in 24 cycles)
+Late kit timing         PASS    the frozen layout under the late rules: setup +0.234 ns at slow (0.240 with the
+                                kit's rules), no negative slack in 12 sessions
+======================= ======= ==============================================================================
+
+The clock tree misses the specification's target for the branch means. The branch of the core reset synchronizer
+(``u_gate_reset``, 3 flops) has the latest mean, 2.804 ns, and the output stage's branch (``u_gate_output``, 408
+flops) the earliest, 2.697 ns. The other 31 branches span 0.067 ns. Release 2.0's tree had 0.064 ns. The tree
+builder balances sinks, not branch means, and the repair stage's trim only pulls the extremes of the sinks in, so
+the spread of the means is whatever the builder leaves, and this netlist left more. Balancing these two branches,
+in the trim step or by an ECO of the clock buffers above them, and signing both kits off again is the work left.
+
+Sign-off of the updated kit
+---------------------------
+
+``signoff run signoff/rasbora_loc_eco.toml --record -j 6`` on the same clone, started at 01:24 UTC beside the tail
+of the first run, passed every group up to the DRC with the kit's extra rules, which was still running when this
+record was written (after 2 hours), so the run has no verdict and wrote no rows yet. Lines of its report::
+
+    PASS  frozen       4 of 4 items passed, 1279 s
+    PASS  slack        39 of 39 items passed, 2736 s
+    PASS  lvs          10 of 10 items passed, 4564 s
+    PASS  clocks       16 of 16 items passed, 5180 s
+    PASS  power        4 of 4 items passed, 5884 s
+    PASS  gatesim      22 of 22 items passed, 6033 s
+    PASS  rtl          7 of 7 items passed, 6263 s
+    PASS  ir           2 of 2 items passed, 6646 s
+    PASS  mutants      2 of 2 items passed, 6960 s
+
+From its timing folder: setup +0.048 ns at slow (``u_rls_engine.g_mac[2].u_mac.op_b_sum[18]``), hold +0.098 ns at
+fast, shift +4.92 ns; IR drop 0.17 % at worst. The ECO's project checks on that run's outputs: TopMetal2, EM
+(Metal1 0.80 of 1 mA/um, vias 0.015 of 0.4 mA), clock slew, scan shift and four-state pass; ECO changes PASS
+(0.17 % beyond the replacement); the ECO equivalence against the frozen netlist passed (strict, register by
+register). Two fail:
+
+* Clock tree: branch means 0.110 ns against 0.075 ns, as on the frozen layout (insertion 2.867 ns, skew 0.145 ns).
+* ECO timer table: the output hold of ``out_data`` differs by 77 ps between the ECO's timing session (+0.095 ns) and
+  sign-off (+0.171 ns), with every setup endpoint within 1.2 ps. The session is the pessimistic one, and the cause
+  was not found.
+
+What is open
+------------
+
+* The clock branch means on both databases. The two branches above need balancing, in the repair stage's trim or
+  by an ECO of their clock buffers, and both kits then need their whole sign-off runs and a release run.
+* The ECO's DRC with the extra rules, its verdict and its rows of ``runs/signoff.csv``. The rows of
+  ``rasbora_loc`` in that file are this record's, and those of ``rasbora_loc_eco`` are still release 2.0's.
+* The ECO timer table's output hold offset.
+* ``make density-report`` on the new GDS.
