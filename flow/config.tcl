@@ -97,6 +97,9 @@ set ::cts_buffer_distance 300
 # Span of the clk sink arrivals at slow that the repair stage trims the tree's tails to, on extracted wires; the
 # specification's skew target is 0.15 ns, and rerouting the resized leaves moves it by a few ps
 set ::clock_trim_goal 0.125
+# Span of the clk branch means at slow that the same step balances to; the specification's target is 0.075 ns, and
+# the late kit's extraction has moved it by 3 to 6 ps
+set ::clock_branch_goal 0.060
 
 # Repair
 # The SRAM's hold window needs this margin at the fast corner.

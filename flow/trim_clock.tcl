@@ -4,7 +4,10 @@
 # at slow, the leaf or parent buffer of the earliest sink is made one size smaller or that of the latest one size
 # larger, one cell a step, where that pulls the sinks outside a window around the median in. A leaf drives at most
 # eight sinks, so a step moves only its own clusters.
-# Sourced in the repair stage with both corners' parasitics loaded; returns the number of resized buffers.
+# The means of the clk branches (the sinks behind each clock gate) are then pulled within clock_branch_goal: the
+# buffers at the root of the earliest or the latest branch, or the leaf that drives its gate, are resized one size
+# at a time where that narrows the span of the means without widening the span of the sinks.
+# Sourced in the repair stage with both corners' parasitics loaded.
 
 source scripts/clock_latency.tcl
 
@@ -139,3 +142,129 @@ for {set step 0} {$step < 40 && $outside > 0.0} {incr step} {
         [expr {1000.0 * $outside}]]
 }
 puts [format "trim: %d resizes, span %.1f ps" $trimmed [expr {1000.0 * $span}]]
+
+# Branch means
+# The branches are formed as the clock tree check forms them: buffers and inverters carry a branch on, a cell that
+# passes the clock on starts a branch of its own, and every other register clock pin is a sink of its branch. Sinks
+# reached from the port through repeaters alone form the branch "ungated", which has no root of its own to resize.
+proc clk_branches {} {
+    set registers [dict create]
+    foreach pin [all_registers -clock_pins] {
+        dict set registers [get_full_name $pin] 1
+    }
+    set members [dict create]
+    set roots [dict create]
+    set queue [list [list clk [get_nets clk] ungated 0]]
+    set seen [dict create]
+    while {[llength $queue]} {
+        set queue [lassign $queue item]
+        lassign $item driver net branch depth
+        if {[dict exists $seen $driver] || ![llength $net]} continue
+        dict set seen $driver 1
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set instance [$load instance]
+            set outputs [get_pins -quiet -of_objects $instance -filter "direction == output"]
+            set cell [$instance liberty_cell]
+            if {$cell ne "NULL" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+                if {$branch ne "ungated" && $depth < 2} {
+                    dict lappend roots $branch [get_full_name $instance]
+                }
+                foreach output $outputs {
+                    lappend queue [list [get_full_name $output] [get_nets -quiet -of_objects $output] $branch \
+                        [expr {$depth + 1}]]
+                }
+                continue
+            }
+            set clocked {}
+            foreach output $outputs {
+                if {[sta::is_clock $output]} {
+                    lappend clocked $output
+                }
+            }
+            if {[llength $clocked]} {
+                set gate [get_full_name $instance]
+                set leaf [leaf_driver $load]
+                if {$leaf ne ""} {
+                    dict lappend roots $gate $leaf
+                }
+                foreach output $clocked {
+                    lappend queue [list [get_full_name $output] [get_nets -quiet -of_objects $output] $gate 0]
+                }
+            } elseif {[dict exists $registers [get_full_name $load]]} {
+                dict lappend members $branch $load
+            }
+        }
+    }
+    return [list $members $roots]
+}
+
+# {branch mean} pairs sorted by mean, and the sinks' arrivals, at slow
+proc branch_means {members} {
+    sta::find_timing
+    set means {}
+    set all {}
+    dict for {branch pins} $members {
+        set sum 0.0
+        set count 0
+        foreach pin $pins {
+            set found [latencies $pin]
+            if {[dict exists $found clk]} {
+                set sum [expr {$sum + [dict get $found clk]}]
+                incr count
+                lappend all [dict get $found clk]
+            }
+        }
+        if {$count} {
+            lappend means [list $branch [expr {$sum / $count}]]
+        }
+    }
+    set all [lsort -real $all]
+    return [list [lsort -real -index 1 $means] [expr {[lindex $all end] - [lindex $all 0]}]]
+}
+
+proc means_span {means} {
+    return [expr {[lindex $means end 1] - [lindex $means 0 1]}]
+}
+
+lassign [clk_branches] branch_members branch_roots
+lassign [branch_means $branch_members] means sink_span
+set means_span [means_span $means]
+puts [format "trim: %d clk branches, means span %.1f ps (earliest %s, latest %s), sinks span %.1f ps" \
+    [llength $means] [expr {1000.0 * $means_span}] [lindex $means 0 0] [lindex $means end 0] \
+    [expr {1000.0 * $sink_span}]]
+
+# One resize a step, one size either way, of a root of the earliest or the latest branch: the try that narrows the
+# span of the means most is kept, if the sinks' span does not grow.
+set balanced 0
+for {set step 0} {$step < 20 && $means_span > $::clock_branch_goal} {incr step} {
+    set best ""
+    foreach branch [list [lindex $means 0 0] [lindex $means end 0]] {
+        if {![dict exists $branch_roots $branch]} continue
+        foreach cell [lsort -unique [dict get $branch_roots $branch]] {
+            set old [get_property [get_cells $cell] ref_name]
+            foreach direction {-1 1} {
+                set new [next_size $old $direction]
+                if {$new eq ""} continue
+                replace_cell $cell $new
+                lassign [branch_means $branch_members] trial trial_sinks
+                set trial_span [means_span $trial]
+                if {$trial_span < $means_span - 0.0002 && $trial_sinks <= $sink_span + 0.0002
+                        && ($best eq "" || $trial_span < [lindex $best 0])} {
+                    set best [list $trial_span $cell $old $new $trial $trial_sinks]
+                }
+                replace_cell $cell $old
+            }
+        }
+    }
+    if {$best eq ""} {
+        break
+    }
+    lassign $best means_span cell old new means sink_span
+    replace_cell $cell $new
+    incr trimmed
+    incr balanced
+    puts [format "trim: %s %s -> %s, means span %.1f ps (earliest %s, latest %s), sinks span %.1f ps" $cell $old \
+        $new [expr {1000.0 * $means_span}] [lindex $means 0 0] [lindex $means end 0] [expr {1000.0 * $sink_span}]]
+}
+puts [format "trim: %d resizes for the branch means, means span %.1f ps, sinks span %.1f ps" $balanced \
+    [expr {1000.0 * $means_span}] [expr {1000.0 * $sink_span}]]
