@@ -1030,6 +1030,16 @@ size larger, one cell a step, where that pulls the sinks outside a window around
 (``flow/trim_clock.tcl``). On release 2.0 two parent buffers went from ``sg13g2_buf_4`` to ``sg13g2_buf_8``, and
 the routed skew came to 0.133 ns.
 
+The same step then balances the means of the ``clk`` branches, the sinks behind each clock gate, which the
+specification holds within 0.075 ns and the builder does not look at. While the means span more than 0.060 ns at
+slow, each root buffer of the earliest and of the latest branch (the gate's first two buffer levels, and the leaf
+that drives the gate) is tried one size up and one size down, and the resize that narrows the span of the means most
+is kept, if the sinks' span does not grow. On release 2.0.2's netlist the builder and the sink trim left the means
+0.107 ns apart, with the output stage's branch earliest and the core reset synchronizer's 3-flop branch latest. Seven
+resizes (the output stage's first buffer and five lane roots from ``sg13g2_buf_8`` to ``sg13g2_buf_4``, the reset
+branch's second buffer from ``sg13g2_buf_8`` to ``sg13g2_buf_16``) took them to 0.060 ns and the sinks' span from
+0.139 to 0.128 ns, as the repair stage reads them before rerouting the touched nets.
+
 Scan
 ----
 
