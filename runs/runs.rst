@@ -34,6 +34,9 @@ Date         Commit     Stage        WNS ns  TNS ns    Hold ns   Overflow   DRC 
 2026-12-26   fdfb408    final [12]   +0.240  0         +0.105    none [3]   0 [12]    2.317 cells  release_2_0_2.rst
 2026-12-26   4ff24b8    sign-off     +0.241  0         +0.105    none [3]   0 [4]     2.317 cells  release_2_0_2.rst
 2026-12-26   4ff24b8    ECO sign-off +0.048  0         +0.098    none [6]   n/a [13]  2.491 cells  release_2_0_2.rst
+2026-12-27   06ca0dd    final [14]   +0.240  0         +0.107    none [3]   0 [14]    2.317 cells  release_2_0_2.rst
+2026-12-27   06ca0dd    sign-off     +0.241  0         +0.107    none [3]   0 [4]     2.317 cells  release_2_0_2.rst
+2026-12-27   06ca0dd    late ECO     +0.045  0         +0.098    none [6]   0 [7]     n/a          release_2_0_2.rst
 ============ ========== ============ ======= ========= ========= ========== ========= ============ =====================
 
 [1] Run 8 of the placement record, ideal clocks. [2] Congestion estimate of the placer, no global route.
@@ -49,12 +52,14 @@ the router's extraction with the sign-off corners' rules.
 [12] The first layout of release 2.0.2's RTL (``final.def`` ``944ea89d``, 532 pins 1.92 um off release 2.0's)
 and the second with the column widths fixed; the row gives the second. Router DRC; slack from the flow's final stage.
 [13] The ECO's whole run had passed every group but the DRC with the extra rules when the record was written.
+[14] The layout with the clock branch means balanced in the repair stage (``final.def`` ``12382a6f``). Router DRC;
+slack from the flow's final stage.
 [11] Tree trial of the power recovery's word clock gates, not for release. Router DRC; slack from the flow's final
 stage on the extraction that sign-off makes.
 
 ``signoff.csv`` beside this file is written by the sign-off command's ``--record`` option. The rows of the frozen
-layout (``rasbora_loc``) come from the whole run with ``--record`` on commit ``4ff24b8`` (record
-``release_2_0_2.rst``). Those of the late kit ECO (``rasbora_loc_eco``) are still release 2.0's, from the whole run
-with ``--record`` on commit ``6581c82`` (record ``closure_2_0.rst``), because the ECO's run of ``4ff24b8`` had not
-ended when the file was taken. Release 1.1's rows are the file as it stands at commit ``149bd35``, and release
+layout (``rasbora_loc``) come from the whole run with ``--record`` on commit ``06ca0dd`` (record
+``release_2_0_2.rst``). Those of the late kit ECO (``rasbora_loc_eco``) are still release 2.0's, from the
+whole run with ``--record`` on commit ``6581c82`` (record ``closure_2_0.rst``), because no sign-off run of release
+2.0.2's ECO has ended yet. Release 1.1's rows are the file as it stands at commit ``149bd35``, and release
 2.0.1's at ``c8c07bf``. A release run compares the figures with the file and does not write it.

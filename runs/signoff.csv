@@ -2,19 +2,19 @@ name,figure,value
 rasbora_loc,bench_cycles_per_sample,16
 rasbora_loc,bench_latency_cycles,11
 rasbora_loc,bench_update_cycles,24
-rasbora_loc,cell_area_um2,2.31721e+06
+rasbora_loc,cell_area_um2,2.31718e+06
 rasbora_loc,core_area_um2,4.42917e+06
 rasbora_loc,die_area_um2,4.61885e+06
 rasbora_loc,excepted_endpoints,63404
 rasbora_loc,exceptions,23
-rasbora_loc,hold_slack_ns,0.104528
+rasbora_loc,hold_slack_ns,0.107468
 rasbora_loc,max_delays_ns,66.25
 rasbora_loc,period_ns,6.25
-rasbora_loc,power_mw,197.81
+rasbora_loc,power_mw,197.782
 rasbora_loc,setup_slack_ns,0.241116
 rasbora_loc,synth_cells,143234
 rasbora_loc,timed_endpoints,80334
-rasbora_loc,wire_length_um,8.98023e+06
+rasbora_loc,wire_length_um,8.98025e+06
 rasbora_loc_eco,bench_cycles_per_sample,16
 rasbora_loc_eco,bench_latency_cycles,11
 rasbora_loc_eco,bench_update_cycles,24
