@@ -213,7 +213,8 @@ How settings take effect
 The registers live on ``ring_clk``. The core receives a copy of all of them over and over, one handshake after
 another, and applies the copy that it holds at each ``chirp_start``. A write therefore takes effect at the first
 ``chirp_start`` that comes at least two copies after the write's done, which is under 2 us (the specification gives
-the bound in cycles). Lane enables and disables, bypass and restarts all take effect with the first sample of a chirp:
+the bound in cycles; a restart request written soon after a ring reset waits longer, see Resets). Lane enables and
+disables, bypass and restarts all take effect with the first sample of a chirp:
 
 * Enable: ``out_valid`` starts with that sample, and the lane starts from zero weights.
 * Disable: that sample and later ones give no output. The lane's clock stops once it is idle.

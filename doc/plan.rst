@@ -674,9 +674,10 @@ hold, and 5 % derates apply early and late to cells and nets at every corner.
 
 In shift mode ``scan_en`` switches between the shift and the capture cycles, so it is timed there at every corner,
 for setup and hold, with an input delay of 2.5 ns (the budget of the west inputs) against each clock. Each delay
-times the registers of its own clock, and the paths from one clock's delay to the other clock's registers are false
-paths, because ``scan_en`` is no crossing. Its net reaches every scan flop and the test enable of every clock gate,
-and the falling-edge SRAM launch registers take it half a shift period after the edge that launched it.
+times the registers of its own clock. The paths from one clock's delay to the other clock's registers are bounded
+by one shift period (40 ns) and have no hold check, because the ``scan_en`` tree is longer than the 6.25 ns bound of
+the crossings. Its net reaches every scan flop and the test enable of every clock gate, and the falling-edge SRAM
+launch registers take it half a shift period after the edge that launched it.
 
 The layout flow times one view only, the functional constraints with ``scan_en`` left live so that the shift paths
 get hold repair. In that view ``scan_en`` has no setup check: it changes only in shift mode, where the shift
