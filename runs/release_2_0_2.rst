@@ -284,10 +284,13 @@ Clock tree              PASS    slow: insertion 2.815 ns, skew 0.129 ns, means o
                                 0.055 ns at most
 Scan shift              PASS    17 chains, 14,809 flip-flops, 96 bits each arrived after its chain
 Four-state              PASS    no control output unknown after reset
-Late kit timing         open    9 of its 12 sessions had ended when this was written, none with negative slack
-                                (setup +0.234 ns at slow under the late rules, +0.240 ns with the kit's); the
-                                three fast sessions under the late rules and the check's verdict are still to come
+Late kit timing         PASS    12 sessions, none with negative slack: setup +0.234 ns at slow under the late
+                                rules (+0.240 ns with the kit's), shift +2.894 ns (+3.592 ns), hold +0.110 ns at
+                                fast (+0.108 ns); 23,130 banned cells in the frozen layout
 ======================= ======= ==============================================================================
+
+The late kit timing check did not end before the stop of the session that ran the others. It ran alone on the same
+clone (``make check-late-kit-timing``, 8 threads) from 13:35 to 13:58 UTC on 2026-12-27, on the same ``final.odb``.
 
 Sign-off of the updated kit, commit 06ca0dd
 -------------------------------------------
