@@ -295,32 +295,74 @@ clone (``make check-late-kit-timing``, 8 threads) from 13:35 to 13:58 UTC on 202
 Sign-off of the updated kit, commit 06ca0dd
 -------------------------------------------
 
-``signoff run signoff/rasbora_loc_eco.toml --record -j 6`` on a copy of the same clone, started at 07:57 UTC beside
-the installed kit's run (with ``make eco-timing eco-equiv`` alongside), was stopped by the kernel for lack of
-memory at 08:48 UTC: the sign-off process of the updated kit held 14.2 GB when it was killed, and the installed
-kit's held 11 GB, beside several DRC processes of about 5 GB each, on a machine of 47 GB. Up to then it had
-passed lock, design, size, structure, equiv, crossings and frozen (4 of 4: pins, pin order, outline and clock tree
-unchanged). The ECO checks that ran after it read no sign-off outputs and are not counted.
+Two earlier runs of ``signoff run signoff/rasbora_loc_eco.toml`` on a copy of the same clone gave no verdict. The
+first (``--record -j 6``, from 07:57 UTC on 2026-12-27 beside the installed kit's run) was stopped by the kernel for
+lack of memory at 08:48 UTC: its sign-off process held 14.2 GB and the installed kit's 11 GB, beside several DRC
+processes of about 5 GB each, on a machine of 47 GB. The second (``--record -j 8 --only`` every group but ``drc``,
+from 10:43 UTC) had passed 19 groups when the session's stop ended it. Against that run's timing group the ECO timer
+table passed.
 
-A second run, ``--record -j 8 --only`` every group but ``drc``, started at 10:43 UTC and had passed
-19 groups by 12:03 UTC (among them frozen, lvs, coverage, power and slack, with setup +0.045 ns at slow and hold +0.098 ns at fast) when this record was written, and this stop ends it. Its verdict, the ECO's project checks on a whole run's
-outputs and its rows of ``runs/signoff.csv`` are still to come, and so is the DRC with the kit's extra rules, which
-needs a whole run of its own. Against that run's timing group the ECO timer table (``make eco-timer-table``)
-passed: the ten worst setup endpoints within 1.2 ps and the ten worst hold endpoints within 0.2 ps of the session,
-the worst hold ``u_input_stage.rx_data_q[353]`` at +0.0976 ns in sign-off. The clock tree check on that run's
-parasitics at slow (``make check-clock-tree`` with the ECO's settings) passed: insertion 2.866 ns, skew 0.142 ns,
-branch means 0.064 ns; its typical and fast corners had not ended.
+The whole run then ran alone on the same copy, fast-forwarded to ``6bad995`` (documents only since ``06ca0dd``;
+nothing was rebuilt, ``eco.def`` ``d3e85026``): ``signoff run signoff/rasbora_loc_eco.toml --record -j 6`` from
+13:35 to 16:23 UTC on 2026-12-27 (168 minutes, with the kit's extra DRC rules), then ``make eco-checks``. Lines of
+its report::
 
-Before sign-off: ``make eco-timing`` PASS (setup +0.045 ns at slow and hold +0.098 ns at fast under the late rules,
-no negative slack in 12 sessions), ``make eco-equiv`` PASS (strict, register by register against the frozen
-netlist), ``make check-eco-views`` PASS (port times within 6.5, 2.4 and 1.7 ps of the layout at slow, typical and
-fast), and the clock tree check on OpenROAD's extraction with the late rules PASS (branch means 0.064 ns, skew
-0.142 ns, insertion 2.866 ns).
+    PASS  frozen       4 of 4 items passed, 1080 s
+    PASS  equiv        6 of 6 items passed, 2427 s
+    PASS  lvs          10 of 10 items passed, 2990 s
+    PASS  crossings    8 of 8 items passed, 4745 s
+    PASS  bench        15 of 15 items passed, 6236 s
+    PASS  power        4 of 4 items passed, 6321 s
+    PASS  slack        39 of 39 items passed, 7372 s
+    PASS  corners      17 of 17 items passed, 7376 s
+    PASS  coverage     3 of 3 items passed, 7384 s
+    PASS  rtl          7 of 7 items passed, 8280 s
+            note: not a full proof: 1415 of 46953 compare points rest on 20000 random cycles
+    PASS  ir           2 of 2 items passed, 8530 s
+    PASS  clocks       16 of 16 items passed, 8758 s
+    PASS  routing      6 of 6 items passed, 8879 s
+    PASS  gatesim      22 of 22 items passed, 8897 s
+    PASS  mutants      2 of 2 items passed, 9346 s
+    PASS  drc          3 of 3 items passed, 10034 s
+            note: density was not checked
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS rasbora_loc_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+From its report: setup +0.045 ns at slow (+0.044789) and hold +0.098 ns at fast (+0.097614) in functional mode,
+shift setup +2.786 ns at slow; IR drop 0.19 % (2.31 mV) at worst; power 205.3 mW at the workload; 46,474 cells
+added, 23,130 removed and 1 resized against the frozen layout; coverage 99.2 % of lines and 97.7 % of branches, the
+mutant check 28 of 30 and 19 of 20 with the installed kit's three survivors; no router or DRC violation. The rows of
+``rasbora_loc_eco`` in ``runs/signoff.csv`` are this run's.
+
+The ECO's project checks (``make eco-checks``) on the run's netlist, parasitics and supply currents, with the late
+kit's technology LEF and cell Liberty:
+
+======================= ======= ==============================================================================
+Check                   Result  Figures
+======================= ======= ==============================================================================
+TopMetal2               PASS    no TopMetal2 shape
+EM                      PASS    Metal1 0.801 of 1 mA/um, vias 0.0154 of 0.4 mA a cut, TopMetal1 0.45 of 15
+Clock slew              PASS    worst 0.148 ns at slow (``clkbuf_2_0_0__1870_/A``), both modes
+Clock tree              PASS    slow: insertion 2.866 ns, skew 0.142 ns, means of the 33 ``clk`` branches
+                                0.064 ns, port groups 0.055 ns at most; typical 0.051 ns and fast 0.068 ns of
+                                branch means
+Scan shift              PASS    17 chains, 14,809 flip-flops, 96 bits each arrived after its chain
+Four-state              PASS    no control output unknown after reset
+ECO changes             PASS    23,130 banned cells replaced by 46,253; 221 buffers added and 1 resized, 0.14 %
+                                of 161,397 frozen cells (3 % allowed); no other cell moved
+ECO timer table         PASS    the ten worst setup endpoints within 1.2 ps and the ten worst hold endpoints
+                                within 0.2 ps of sign-off (worst hold ``u_input_stage.rx_data_q[353]``,
+                                +0.0976 ns in sign-off)
+======================= ======= ==============================================================================
+
+Before sign-off (runs of the morning of 2026-12-27 on the same copy): ``make eco-timing`` PASS (setup +0.045 ns at slow and hold
++0.098 ns at fast under the late rules, no negative slack in 12 sessions), ``make eco-equiv`` PASS (strict, register
+by register against the frozen netlist), ``make check-eco-views`` PASS (port times within 6.5, 2.4 and 1.7 ps of the
+layout at slow, typical and fast).
 
 What is open
 ------------
 
-* The updated kit's whole sign-off run, one run at a time on this machine, with its DRC and the kit's extra
-  rules, the ECO's project checks on its outputs and its rows of ``runs/signoff.csv``.
-* A release run of both kits (``make signoff SIGNOFF_FLAGS=--release``), after which 2.0.2 can replace 2.0.1 as the
-  hand-off.
+* A release run of both kits (``make signoff SIGNOFF_FLAGS=--release`` on a clean clone), which compares every
+  figure with this commit's ``runs/signoff.csv``.

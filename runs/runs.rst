@@ -37,6 +37,7 @@ Date         Commit     Stage        WNS ns  TNS ns    Hold ns   Overflow   DRC 
 2026-12-27   06ca0dd    final [14]   +0.240  0         +0.107    none [3]   0 [14]    2.317 cells  release_2_0_2.rst
 2026-12-27   06ca0dd    sign-off     +0.241  0         +0.107    none [3]   0 [4]     2.317 cells  release_2_0_2.rst
 2026-12-27   06ca0dd    late ECO     +0.045  0         +0.098    none [6]   0 [7]     n/a          release_2_0_2.rst
+2026-12-27   06ca0dd    ECO sign-off +0.045  0         +0.098    none [6]   0 [4]     2.491 cells  release_2_0_2.rst
 ============ ========== ============ ======= ========= ========= ========== ========= ============ =====================
 
 [1] Run 8 of the placement record, ideal clocks. [2] Congestion estimate of the placer, no global route.
@@ -58,8 +59,7 @@ slack from the flow's final stage.
 stage on the extraction that sign-off makes.
 
 ``signoff.csv`` beside this file is written by the sign-off command's ``--record`` option. The rows of the frozen
-layout (``rasbora_loc``) come from the whole run with ``--record`` on commit ``06ca0dd`` (record
-``release_2_0_2.rst``). Those of the late kit ECO (``rasbora_loc_eco``) are still release 2.0's, from the
-whole run with ``--record`` on commit ``6581c82`` (record ``closure_2_0.rst``), because no sign-off run of release
-2.0.2's ECO has ended yet. Release 1.1's rows are the file as it stands at commit ``149bd35``, and release
-2.0.1's at ``c8c07bf``. A release run compares the figures with the file and does not write it.
+layout (``rasbora_loc``) come from the whole run with ``--record`` on commit ``06ca0dd``, and those of the late kit
+ECO (``rasbora_loc_eco``) from the whole run with ``--record`` on its layout at commit ``6bad995`` (record
+``release_2_0_2.rst``). Release 1.1's rows are the file as it stands at commit ``149bd35``, and release 2.0.1's at
+``c8c07bf``. A release run compares the figures with the file and does not write it.

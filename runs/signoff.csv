@@ -18,17 +18,17 @@ rasbora_loc,wire_length_um,8.98025e+06
 rasbora_loc_eco,bench_cycles_per_sample,16
 rasbora_loc_eco,bench_latency_cycles,11
 rasbora_loc_eco,bench_update_cycles,24
-rasbora_loc_eco,cell_area_um2,2.49113e+06
+rasbora_loc_eco,cell_area_um2,2.49058e+06
 rasbora_loc_eco,core_area_um2,4.42917e+06
 rasbora_loc_eco,die_area_um2,4.61885e+06
-rasbora_loc_eco,eco_cells_changed,71044
-rasbora_loc_eco,excepted_endpoints,4018
-rasbora_loc_eco,exceptions,20
-rasbora_loc_eco,hold_slack_ns,0.100595
+rasbora_loc_eco,eco_cells_changed,69605
+rasbora_loc_eco,excepted_endpoints,63404
+rasbora_loc_eco,exceptions,23
+rasbora_loc_eco,hold_slack_ns,0.097614
 rasbora_loc_eco,max_delays_ns,66.25
 rasbora_loc_eco,period_ns,6.25
-rasbora_loc_eco,power_mw,203.979
-rasbora_loc_eco,setup_slack_ns,0.041116
-rasbora_loc_eco,synth_cells,143757
-rasbora_loc_eco,timed_endpoints,65456
-rasbora_loc_eco,wire_length_um,9.43587e+06
+rasbora_loc_eco,power_mw,205.325
+rasbora_loc_eco,setup_slack_ns,0.044789
+rasbora_loc_eco,synth_cells,143234
+rasbora_loc_eco,timed_endpoints,80334
+rasbora_loc_eco,wire_length_um,9.51962e+06
