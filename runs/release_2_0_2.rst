@@ -361,8 +361,81 @@ Before sign-off (runs of the morning of 2026-12-27 on the same copy): ``make eco
 by register against the frozen netlist), ``make check-eco-views`` PASS (port times within 6.5, 2.4 and 1.7 ps of the
 layout at slow, typical and fast).
 
+Release run
+-----------
+
+A clean clone of ``6bad995`` with an empty ``build/`` built both databases to GDS (8 layout threads) from 13:40 to
+14:19 UTC on 2026-12-27: ``final.def`` ``12382a6f`` and ``eco.def`` ``d3e85026``, the third build of this layout
+with the same two DEFs. The clone was then fast-forwarded (documents, records and ``runs/signoff.csv`` only; nothing
+was rebuilt) and ran the parts of ``make signoff SIGNOFF_FLAGS=--release`` one after the other.
+
+A first start of the installed kit's release sign-off at 14:22 UTC, beside the updated kit's recording run, was
+stopped by the kernel for memory at 15:45 UTC (its sign-off process held 9.8 GB, the recording run's 14 GB and its
+DRC processes with the extra rules about 14 GB). It is not counted.
+
+Installed kit, at ``e0a5fb3``: ``signoff run signoff/rasbora_loc.toml --release -j 6`` from 16:23 to 17:38 UTC,
+alone, then ``make -k checks``. Lines of its report::
+
+    PASS  crossings    8 of 8 items passed, 882 s
+    PASS  lvs          10 of 10 items passed, 2290 s
+    PASS  drc          3 of 3 items passed, 2929 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    PASS  bench        15 of 15 items passed, 2933 s
+    PASS  coverage     3 of 3 items passed, 3299 s
+    PASS  slack        39 of 39 items passed, 3314 s
+    PASS  power        4 of 4 items passed, 3426 s
+    PASS  rtl          7 of 7 items passed, 3744 s
+            note: not a full proof: 1412 of 46953 compare points rest on 20000 random cycles
+    PASS  ir           2 of 2 items passed, 3970 s
+    PASS  mutants      2 of 2 items passed, 4210 s
+    PASS  clocks       16 of 16 items passed, 4483 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    figures: ... cell_area_um2=2.3172e+06 wire_length_um=8.9803e+06 power_mw=197.78 period_ns=6.25
+      setup_slack_ns=0.24112 hold_slack_ns=0.10747 ...
+    SIGNOFF PASS rasbora_loc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record check compared the figures with the recording run's rows of ``runs/signoff.csv`` and passed (18 of 18
+items); setup, hold, power, cell area and wire length are the recording run's to the digits shown.
+
+The project's checks (``make -k checks``, 17:38 to 18:00 UTC) on the release run's netlist, parasitics and supply
+currents all passed with the recording run's figures: TopMetal2 (no shape), EM (Metal1 0.750 of 1 mA/um), clock
+slew (0.139 ns worst at slow), clock tree (slow: insertion 2.815 ns, skew 0.129 ns, branch means 0.060 ns, out
+group 2.766 ns; typical and fast means 0.050 and 0.071 ns), scan shift (17 chains), four-state, and late kit timing
+(no negative slack in 12 sessions, setup +0.234 ns at slow under the late rules). Then ``make eco-timing
+eco-equiv`` (to 18:10 UTC) passed: setup +0.045 ns at slow and hold +0.098 ns at fast under the late rules, and the
+strict equivalence of the ECO's netlist with the frozen one, register by register.
+
+Updated kit, at ``bb8a17a`` (the commit with the ECO's rows): ``signoff run signoff/rasbora_loc_eco.toml --release
+-j 6`` from 17:38 to 18:55 UTC, beside the installed kit's checks and ECO timing, then ``make eco-checks``. Lines of
+its report::
+
+    PASS  frozen       4 of 4 items passed, 975 s
+    PASS  lvs          10 of 10 items passed, 2577 s
+    PASS  slack        39 of 39 items passed, 3120 s
+    PASS  corners      17 of 17 items passed, 3122 s
+    PASS  drc          3 of 3 items passed, 3662 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  ir           2 of 2 items passed, 4087 s
+    PASS  clocks       16 of 16 items passed, 4127 s
+    PASS  mutants      2 of 2 items passed, 4167 s
+    PASS  rtl          7 of 7 items passed, 4557 s
+            note: not a full proof: 1415 of 46953 compare points rest on 20000 random cycles
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... cell_area_um2=2.4906e+06 wire_length_um=9.5196e+06 power_mw=205.33 period_ns=6.25
+      setup_slack_ns=0.044789 hold_slack_ns=0.097614 ...
+    SIGNOFF PASS rasbora_loc_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The record check compared the figures with the recording run's rows and passed (19 of 19 items).
+
+``make eco-checks`` (18:55 to 19:09 UTC) on the release run's outputs passed every check with the recording run's
+figures: TopMetal2, EM, clock slew, clock tree (slow: insertion 2.866 ns, skew 0.142 ns, branch means 0.064 ns),
+scan shift, four-state, ECO changes (0.14 %) and the ECO timer table (within 1.2 ps).
+
 What is open
 ------------
 
-* A release run of both kits (``make signoff SIGNOFF_FLAGS=--release`` on a clean clone), which compares every
-  figure with this commit's ``runs/signoff.csv``.
+Nothing of this release's sign-off. The misses and open items of the block are in the README (What is open) and
+the pending list.

@@ -37,7 +37,9 @@ Date         Commit     Stage        WNS ns  TNS ns    Hold ns   Overflow   DRC 
 2026-12-27   06ca0dd    final [14]   +0.240  0         +0.107    none [3]   0 [14]    2.317 cells  release_2_0_2.rst
 2026-12-27   06ca0dd    sign-off     +0.241  0         +0.107    none [3]   0 [4]     2.317 cells  release_2_0_2.rst
 2026-12-27   06ca0dd    late ECO     +0.045  0         +0.098    none [6]   0 [7]     n/a          release_2_0_2.rst
-2026-12-27   06ca0dd    ECO sign-off +0.045  0         +0.098    none [6]   0 [4]     2.491 cells  release_2_0_2.rst
+2026-12-27   6bad995    ECO sign-off +0.045  0         +0.098    none [6]   0 [4]     2.491 cells  release_2_0_2.rst
+2026-12-27   e0a5fb3    sign-off     +0.241  0         +0.107    none [3]   0 [4]     2.317 cells  release_2_0_2.rst
+2026-12-27   bb8a17a    ECO sign-off +0.045  0         +0.098    none [6]   0 [4]     2.491 cells  release_2_0_2.rst
 ============ ========== ============ ======= ========= ========= ========== ========= ============ =====================
 
 [1] Run 8 of the placement record, ideal clocks. [2] Congestion estimate of the placer, no global route.
